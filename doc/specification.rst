@@ -1,0 +1,417 @@
+Peridot-MLSE specification
+==========================
+
+Peridot-MLSE is a reduced-state, delayed-decision maximum-likelihood
+sequence estimator for 8-PSK HF bursts. It equalizes symbol-spaced samples
+from the matched filter over an eight-tap channel, interleaves four bursts,
+and releases hard decisions in beats of eight. It is one hardened level in
+IHP SG13G2 with eighteen SRAM macros, clocked at 125 MHz, and sits in a 4:1
+strip between burst capture (north) and the deinterleaver (south). Ports,
+registers and resets are given in :doc:`interface`; this document covers the
+algorithm, the arithmetic, the slot schedule, the floorplan and the clocks.
+
+Algorithm
+---------
+
+The channel has eight symbol-spaced complex taps ``h[0..7]``. A received
+sample is modelled as ``r = h^H x``, where ``x = (a[n], a[n-1], ..., a[n-7])``
+holds the newest symbol first. The same model serves the branch metrics, the
+tail feedback and the tracker, so every prediction uses the conjugated taps.
+
+The trellis state is the previous symbol, giving eight states and 64 branches
+per symbol. Each survivor ``s`` keeps its own taps ``h_s``, its own
+inverse-correlation matrix ``P_s`` (8x8 Hermitian, stored as the 36 words of
+its upper triangle), and its history ``H_s`` of the last seven decisions.
+For every symbol ``n`` of a burst:
+
+1. Branch metrics. Survivor ``s`` forms the regressor
+   ``x_sj = (a_j, a_s, H_s[1..6])`` for each new symbol ``j`` and the branch
+   metric ``B_sj = |r - h_s^H x_sj|^2``. The terms for taps 1 to 7 do not
+   depend on ``j`` and are computed once (tail feedback).
+2. Add-compare-select. New state ``j`` takes the smallest of
+   ``M_s + B_sj`` over the eight old states ``s``. The winner is ``w_j``.
+3. Tracker update. New survivor ``j`` inherits ``h``, ``P`` and ``H`` of
+   ``w_j`` and runs one exponentially weighted RLS step with its own winning
+   regressor ``x = x_{w_j j}``::
+
+       pi = P x
+       d  = lambda + x^H pi
+       k  = pi / d
+       e  = r - h^H x
+       h  = h + k conj(e)
+       P  = (P - k pi^H) / lambda
+       H  = (j, H[0..5])
+
+4. Traceback. The eight winners of each symbol are stored. Decisions are
+   released by tracing back from the best state (see `Decision release`_).
+
+At a burst's first symbol every survivor starts from ``h = 0``,
+``P = delta I`` and path metric 0. Regressor entries that lie before the
+burst's first symbol are zero, so ``x[k]`` of symbol ``n`` is zero for
+``k > n``. All eight survivors are then equal at the first symbol, and the
+tie rule below selects state 0 as every winner.
+
+The forgetting factor is ``lambda = 1 - 2^-m`` with the shift ``m`` set by
+the LAMBDA register (2 to 12). Division by ``lambda`` is the shift-and-add
+``Q + (Q >>> m) + (Q >>> 2m)``.
+
+Symbols and decisions
+~~~~~~~~~~~~~~~~~~~~~
+
+Decision ``j`` (0 to 7) stands for the 8-PSK symbol
+``a_j = exp(i pi j / 4)``. Its components are held as 18-bit integers with
+16 fraction bits:
+
+===== ======= =======
+j     real    imag
+===== ======= =======
+0      65536       0
+1      46341   46341
+2          0   65536
+3     -46341   46341
+4     -65536       0
+5     -46341  -46341
+6          0  -65536
+7      46341  -46341
+===== ======= =======
+
+Known symbols
+~~~~~~~~~~~~~
+
+A sample may carry a known-symbol flag and value. In this revision the flag
+is honoured only inside the preamble, that is while the burst's symbol index
+``n`` is below the preamble length that the tag's PREAMBLE register held at
+the burst's start marker. There the add-compare-select keeps only the state
+equal to the known value: every other new state gets the saturated path
+metric (see `Add-compare-select`_). The qualified flag is a named signal
+(``known_qualified``) in the add-compare-select unit. Outside the preamble
+the flag is ignored.
+
+Arithmetic
+----------
+
+All arithmetic is two's complement on integers. A value with F fraction bits
+is the integer divided by ``2^F``. ``sat_W(v)`` clamps ``v`` to the signed
+W-bit range, ``>>>`` is an arithmetic shift right (rounding toward minus
+infinity), and a complex shift or clamp acts on each component separately.
+
+Formats
+~~~~~~~
+
+========================= ===== ======== ===========================
+quantity                  bits  fraction notes
+========================= ===== ======== ===========================
+sample r (I, Q)           16    13       port format
+symbol a_j                18    16       table above
+tap h (I, Q)              24    20       bank word: I in [23:0], Q in [47:24]
+matrix word P (I, Q)      24    18       same packing
+history H                 21    --       seven 3-bit decisions, newest in [2:0]
+error e, err (I, Q)       18    14
+pi (I, Q)                 24    18
+d                         28    18       unsigned
+reciprocal g              17    16       unsigned
+gain k (I, Q)             18    16
+branch metric B           16    12       unsigned
+path metric M             20    12       unsigned
+delta (DELTA register)    24    18       unsigned
+========================= ===== ======== ===========================
+
+Multiply-accumulate
+~~~~~~~~~~~~~~~~~~~
+
+Every product runs on the engine's complex multiply-accumulate (CMAC). An
+operation takes an A operand (complex, 24 bits a component), a B operand
+(complex, 18 bits a component), an optional conjugate on either, and a shift
+``s``. Its complex product is formed exactly, then each component is shifted
+right arithmetically by ``s`` and added to or subtracted from an accumulator.
+An accumulator starts from the stated initial value. The result is the
+accumulator clamped as stated. Because each term is shifted before it is
+added, the order of the terms does not change the result, and the
+accumulators need only a few guard bits above the result width.
+
+========== ====================================================== ===== ==========================================
+operation  accumulation                                           s     result
+========== ====================================================== ===== ==========================================
+tail       ``T = (r << 1) - sum_{k=1..7} conj(h_k) x_k``          22    kept in the accumulator
+err_j      ``E_j = T - conj(h_0) a_j``                            22    ``err_j = sat_18(E_j)``
+metric     ``Re(err_j conj(err_j))``                              16    ``B_sj = min(v, 65535)``
+e          ``(r << 1) - sum_{k=0..7} conj(h_k) x_k``              22    ``e = sat_18(v)``
+pi         ``pi_i = sum_k P_ik x_k``, see `Pi order`_             16    ``pi_i = sat_24(v)``
+d          ``lambda_18 + sum_i Re(pi_i conj(x_i))``               16    ``d = min(max(v, 0), 2^28 - 1)``
+k          ``pi_i g``                                             18    ``k_i = sat_18(v)``
+h          ``h_i + k_i conj(e)``                                  10    ``h_i' = sat_24(v)``
+P          ``P_ik - k_i conj(pi_k)``                              16    ``Q = sat_24(v)``, then ``P' = sat_24(Q + (Q >>> m) + (Q >>> 2m))``
+========== ====================================================== ===== ==========================================
+
+``lambda_18 = 2^18 - 2^(18-m)``. The sample enters the error accumulators as
+``r << 1`` (14 fraction bits). In the metric operation the A operand is
+``err_j`` extended to 24 bits and the B operand is ``err_j``; only the real
+part is accumulated and it is never negative. In the h operation the A
+operand is ``e`` extended to 24 bits. In the k operation the B operand is
+``(g, 0)``.
+
+Reciprocal
+~~~~~~~~~~
+
+The shared reciprocal returns ``g = floor(2^34 / d)`` for ``d > 131072``.
+For ``d <= 131072`` (``d`` at most 0.5, which a positive definite ``P``
+never gives) it returns ``g = 131071`` and asserts its saturation output
+(``recip_saturated``) with that result. The saturation output is a named
+signal; this revision does not report it in a register.
+
+Pi order
+~~~~~~~~
+
+The 36 matrix words are stored row by row of the upper triangle: word
+``W(i,k) = 8i - i(i-1)/2 + (k - i)`` for ``i <= k``, so ``(0,0)`` is word 0,
+``(1,1)`` word 8 and ``(7,7)`` word 35. The pi operations visit the words in
+that order. A diagonal word gives one operation, ``P_ii x_i`` into ``pi_i``.
+Any other word gives two consecutive operations, first ``P_ik x_k`` into
+``pi_i``, then ``conj(P_ik) x_i`` into ``pi_k``. That is 64 operations, and
+``pi_i`` is complete once row ``i`` has been visited.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+For new state ``j`` the candidates are ``c_sj = min(M_s + B_sj, 2^20 - 1)``.
+``M'_j`` is the smallest candidate and ``w_j`` the lowest ``s`` that attains
+it. If the sample's qualified known flag is set and ``j`` differs from the
+known value, ``M'_j = 2^20 - 1`` and ``w_j`` stays as selected. After all
+eight states, ``m = min_j M'_j``, the stored metrics are ``M_j = M'_j - m``,
+and the best state is the lowest ``j`` with ``M'_j = m``.
+
+Bank words
+~~~~~~~~~~
+
+Each survivor's set holds 64 words per tag at address ``{tag, word}``:
+words 0 to 35 are ``P``, 36 to 43 are ``h_0`` to ``h_7``, word 44 holds
+``H`` in bits [20:0] with the other bits zero, and words 45 to 63 are unused.
+The new history written for survivor ``j`` is ``{H_w[17:0], j}``. Regressor
+entry ``x_k`` for ``k >= 1`` is the symbol of ``H[3(k-1)+2 : 3(k-1)]``,
+and zero for ``k > n``.
+
+At a burst's first symbol, every word that the engines read for that burst
+is replaced on the read path: ``P`` words by ``(delta, 0)`` on the diagonal
+and zero elsewhere, ``h`` words and ``H`` by zero. The add-compare-select
+likewise takes zero for the old path metrics.
+
+Bursts
+------
+
+A burst is the samples of one tag from a sample with the start marker to a
+sample with the end marker; one sample may carry both. Symbol indices ``n``
+count from 0 at the start marker. A sample on a tag with no open burst that
+carries no start marker, and a start marker on a tag whose burst is open,
+are sequence errors: the sample is dropped, COUNT_DROPPED is incremented and
+STATUS.SEQUENCE_ERROR is set. The input unit tracks open bursts as samples
+are accepted, so these rules depend only on the order of accepted samples.
+
+Decision release
+~~~~~~~~~~~~~~~~
+
+Decisions are released oldest first, in beats of up to eight, each with its
+tag, count and last flag (:doc:`interface`).
+
+* Regular release: after symbol ``n`` of a burst with ``n >= 31``,
+  ``n mod 8 = 7`` and no end marker, a traceback of 32 symbols from the best
+  state of ``n`` releases decisions ``n-31`` to ``n-24`` in one beat of eight.
+* End release: after the symbol with the end marker, a traceback from its
+  best state releases every decision of the burst not yet released, in beats
+  of eight with the remainder in the last beat, which carries the last flag.
+
+A burst of ``L`` symbols thus yields ``ceil(L / 8)`` beats and every one of
+its decisions exactly once. The traceback follows ``state(t-1) = w_state(t)``
+from the best state; the decision for symbol ``t`` is ``state(t)``.
+
+Beats of one tag leave in symbol order. Beats of different tags leave in the
+order in which their tracebacks were requested; the specification does not
+fix that order, and a consumer must sort by tag.
+
+The winner memory holds 64 symbols per tag at address ``{tag, p mod 64}``,
+where ``p`` counts every symbol that the tag has carried since reset. A word
+is free once the traceback has read the decision that releases it. The
+scheduler commits a symbol of a tag only while fewer than 64 of that tag's
+words are in use, so a stalled output backs up into the input queues and
+never overwrites a word that a traceback still needs.
+
+Slot schedule
+-------------
+
+The design runs ``ENGINES = 8`` survivor engines; engine ``s`` serves
+survivor ``s``. One slot of 160 cycles equalizes one symbol of one burst, so
+with every slot busy a symbol takes 160 cycles (``1,280 / ENGINES``) as an
+aggregate over the interleaved bursts, and the sustained rate is 781,250
+symbols/s.
+
+All engines run one slot program in lockstep. Within slot ``t`` three bursts
+are involved: ``b`` (the slot's own burst), ``u`` (the burst of slot
+``t-1``) and ``v`` (the burst of slot ``t+1``). The tracker update is split
+over two slots, so the waits for the add-compare-select and the shared
+reciprocal are filled with other products. Every CMAC operation is issued in
+the cycle shown; its shifted result is visible five cycles later.
+
+================ ============ ====== ==========================================
+cycles           operation    burst  data
+================ ============ ====== ==========================================
+0 - 6            tail         b      own ``h_1..h_7``, own history
+7 - 14           err_0..7     b      own ``h_0``
+15 - 22          metric 0..7  b      metrics to the add-compare-select
+23 - 30          e            u      winner's ``h`` read again from the bank
+31 - 32          gap
+33 - 96          pi           b      winner's ``P`` words, 64 operations
+97 - 104         d            b      ``pi`` and ``x``
+105              gap
+106 - 113        k            u      ``pi`` of ``u`` and ``g`` of ``u``
+114 - 121        h            u      winner's ``h`` read again, written back
+122 - 157        P            u      winner's ``P`` read, written back
+158 - 159        gap
+================ ============ ====== ==========================================
+
+That is 155 operations and five gap cycles. The metric of branch ``s -> j``
+leaves engine ``s`` in cycle ``20 + j``; the add-compare-select selects state
+``j`` in cycle ``21 + j``, and engine ``j`` holds ``w_j`` from cycle
+``23 + j``. The last selection (cycle 28) is followed by the first pi
+multiply in cycle 33, five cycles later.
+
+Bank access
+~~~~~~~~~~~
+
+Each engine sequences its own bank pair from the slot program. Because all
+engines run the same program, every old-set bank reads the same word in the
+same cycle, and each engine selects the word of the bank it needs from the
+eight read buses. A read command registered in cycle ``c`` reaches the
+pair's address register in ``c+1``; the macro is clocked at the end of
+``c+1``; the pair's capture register holds the word in ``c+3``, the centre
+register of the read bus in ``c+4``, and the engine's destination register
+in ``c+5``. A write command and its data registered in cycle ``c`` are
+written at the end of ``c+1``.
+
+Each tag's two sets alternate: symbol ``p`` of a tag (the running count of
+the winner memory) reads set ``p mod 2`` and writes set ``1 - p mod 2``.
+
+============ ====== ======== ================ ===============================
+command      burst  set      words            use
+============ ====== ======== ================ ===============================
+18 - 25      u      old      36 - 43          winner's ``h`` for e
+27           b      old      44               winner's history, forms ``x``
+28 - 91      b      old      0 - 35           winner's ``P`` for pi, see below
+28 - 91      v      old      36 - 44          own ``h`` and history, next slot's metrics
+109 - 116    u      old      36 - 43          winner's ``h`` for the h update
+117 - 152    u      old      0 - 35           winner's ``P`` for the P update
+119 - 126    u      new      36 - 43 (write)  new ``h``
+127          u      new      44 (write)       new history
+128 - 163    u      new      0 - 35 (write)   new ``P``; 160 - 163 fall in the next slot
+============ ====== ======== ================ ===============================
+
+In the pi phase, word ``W`` of ``b`` is commanded five cycles before its
+first pi operation. The command cycles that carry no ``P`` word are, in
+order, 30, 32, 34, 36, 38, 40, 42, 45 and 47; they read words 36 to 44 of
+``v`` in that order. A ``P`` word stays in the engine's operand register for
+both of its operations.
+
+The rules that the table keeps:
+
+* A bank never reads and writes in one cycle: writes go to the new set of
+  ``u`` while reads go to its old set, and no read is commanded in cycles 0
+  to 17, when the last writes of the previous slot land.
+* A burst's symbols lie at least three slots apart. Its update writes during
+  the next slot and into the first cycles of the one after, and its taps are
+  fetched one slot ahead of its own.
+* The reciprocal takes engine ``e``'s ``d`` in cycle ``114 + e`` and returns
+  ``g`` before cycle 160, after the k operations of the current slot have
+  read the previous ``g``.
+
+Scheduler
+~~~~~~~~~
+
+In cycle 12 of slot ``t`` the scheduler commits the burst of slot ``t+1``.
+A tag is eligible when its input queue holds a sample, its last slot was
+``t-2`` or earlier, fewer than 64 of its winner words are in use, and the
+traceback request queue has at least three free entries. Among eligible tags
+it takes the first after the tag it committed last, in increasing tag order.
+With no eligible tag the slot is idle: its own phases write nothing and
+report nothing, but the update of ``u`` and the prefetch for ``v`` run as
+usual. A late sample therefore waits for the next commit.
+
+The rates that follow, with input always valid and output always ready:
+
+================ ============================ ======================
+active bursts    slots                        cycles per symbol
+================ ============================ ======================
+4                every slot busy              160
+3                every slot busy              160
+2                two slots in three           240
+1                one slot in three            480
+================ ============================ ======================
+
+The symbol rate of one burst is never higher than one in three slots.
+
+Four engines
+~~~~~~~~~~~~
+
+``ENGINES = 4`` is accepted by the plan but not built: the RTL stops at
+elaboration for any value other than 8. With four engines each engine serves
+survivors ``2e`` and ``2e+1`` in a 320-cycle slot: metrics of both
+(0 - 45), e of the first (46 - 53), pi and d of the first (56 - 127) and of
+the second (128 - 199), e of the second (200 - 207), and k, h and P of the
+first (208 - 259) and of the second (260 - 311), with ten gap cycles. The
+two-slot state is held twice.
+
+Units
+-----
+
+============================ ========= =========================================================
+module                       clock     function
+============================ ========= =========================================================
+peridot_mlse                 both      top, wiring only
+mlse_input_buffer            clk       input register band, four queues of 64 samples in the two-port SRAM
+mlse_scheduler               clk       slot counter, commit, sample and slot descriptors
+mlse_engine (x8)             clk       slot program, CMAC, metrics, tracker, bank sequencing, read-bus select
+mlse_bank_pair (x8)          clk       two 256x48 SRAMs, command and capture registers
+mlse_read_bus                clk       centre register of the eight read buses
+mlse_reciprocal              clk       shared pipelined ``floor(2^34 / d)`` with saturation
+mlse_acs                     clk       path metrics of four bursts, one state per cycle, known-symbol forcing
+mlse_traceback               clk       winner memory, traceback, output queue and port
+mlse_regs                    clk       registers, status, counters, clk side of the APB handshake
+mlse_apb_bridge              apb_pclk  APB slave, apb_pclk side of the handshake
+mlse_sram_256x48 and others            SRAM, clock gate and synchronizer wrappers
+============================ ========= =========================================================
+
+Each engine's clock is gated by its own ``mlse_clock_gate``. It runs while
+any of ``u``, ``b`` and ``v`` is busy, and while the ``u`` of the previous
+slot is, because that update's last writes land in cycles 0 to 3. The test enable of every clock gate is
+``scan_en``.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The types are in ``mlse_pkg``. Cycle numbers are slot cycles as the engines
+see them; every signal listed is driven by a register.
+
+=============================== ================= ===============================================================
+signal                          from, to          timing and meaning
+=============================== ================= ===============================================================
+``slot_cycle[7:0]``             scheduler, all    the current slot cycle, 0 to 159
+``desc_u``, ``desc_b``          scheduler, all    slot descriptors (``slot_desc_t``) of ``u`` and ``b``, change when ``slot_cycle`` is 0
+``desc_v``                      scheduler, all    descriptor of ``v``, valid from cycle 26 of the slot to its end
+``engines_run``                 scheduler, gates  clock enable of the engines, see `Units`_
+``pop``, ``pop_tag``            scheduler, input  one-cycle request in cycle 12 for the head sample of a tag
+``sample``, ``sample_valid``    input, scheduler  the popped sample, at most eight cycles after ``pop``
+``queue_nonempty[3:0]``         input, scheduler  a tag's queue holds a sample
+``metric[15:0]``                engine s, ACS     ``B_sj`` in cycle ``20 + j``
+``winner[j][2:0]``              ACS, engine j     ``w_j`` from cycle ``22 + j`` to cycle ``21 + j`` of the next slot
+``symbol``, ``symbol_valid``    ACS, traceback    one-cycle record in cycle 31 of a busy slot (``symbol_record_t``)
+``free_position[t][6:0]``       traceback, sched  the tag's first position whose word is still in use
+``request_room``                traceback, sched  the traceback request queue has three free entries
+``d[27:0]``                     engine e, recip   ``d`` of ``b``, from cycle 109 to cycle 108 of the next slot
+``recip_valid``, ``recip_engine``, ``recip_g``, ``recip_saturated``  recip, engines  one result per cycle, taken by the engine it names, all before cycle 160
+``saturated``                   engine, regs      one-cycle event: an ``e``, ``h`` or ``P`` clamp changed a value in a busy update
+=============================== ================= ===============================================================
+
+A slot descriptor holds, for its burst: ``busy``, ``tag``, ``first`` (the
+burst's first symbol), ``index`` (``n`` clamped at 7), ``position`` (``p``
+modulo 128, whose bit 0 is the old set), ``last`` (the end marker), ``known``,
+``known_value``, ``in_preamble`` (``n`` below the latched preamble length),
+``release`` (a regular release is due after this symbol), ``shift`` (``m``),
+``delta`` and the sample's ``I`` and ``Q``. ``shift`` and ``delta`` are
+copied from the registers when the slot is committed.
