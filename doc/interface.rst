@@ -91,7 +91,10 @@ Throughput
 ~~~~~~~~~~
 
 With three or four bursts active, input always valid and output always
-ready, a symbol is equalized every 160 cycles. Two active bursts take 240
+ready, a symbol is equalized every 160 cycles. This holds while the source
+interleaves the active tags so that no active tag's queue runs empty: a
+source that sends one burst's samples in a long run fills that tag's queue,
+holds back every tag, and is served at the rate of one burst. Two active bursts take 240
 cycles per symbol and one takes 480.
 
 Registers
@@ -106,8 +109,8 @@ address   name          access reset        fields
 ========= ============= ====== ============ ==============================================
 0x000     ID            RO     0x504D0108   [31:16] 0x504D, [15:8] revision 1, [7:0] engines
 0x004     CONTROL       RW     0x00000000   [0] ENABLE: accept samples
-0x008     LAMBDA        RW     0x00000006   [3:0] shift m, 2 to 12; other values are stored as written and act as the nearest bound
-0x00C     DELTA         RW     0x00100000   [23:0] delta, 18 fraction bits
+0x008     LAMBDA        RW     0x00000006   [3:0] shift m, 3 to 10; other values are stored as written and act as the nearest bound
+0x00C     DELTA         RW     0x00100000   [22:0] delta, 18 fraction bits; [31:23] read 0
 0x010     PREAMBLE0     RW     0x00000000   [9:0] preamble length of tag 0, in symbols
 0x014     PREAMBLE1     RW     0x00000000   tag 1
 0x018     PREAMBLE2     RW     0x00000000   tag 2
@@ -145,8 +148,9 @@ Requests that meet
 * A clearing write and a new event on one STATUS bit in the same cycle: the
   bit is set afterwards.
 * A write of LAMBDA, DELTA or a PREAMBLE register while a burst runs:
-  PREAMBLE is sampled at the tag's start marker, so the burst keeps its
-  length. LAMBDA and DELTA are read at every slot commit, so the change
+  PREAMBLE is sampled when the burst's first symbol is committed, so the
+  burst keeps its length. A write between the start sample's acceptance and
+  that commit applies to the burst. LAMBDA and DELTA are read at every slot commit, so the change
   applies to every slot committed after the write. Software should change
   them only while STATUS.BUSY is 0.
 * A write of CONTROL.ENABLE = 0 while samples arrive: ``smp_ready`` falls
@@ -183,7 +187,8 @@ traceback and output beat is discarded, ``smp_ready`` and ``dec_valid`` are
 low from the assertion until the release has passed the synchronizer, and
 no sample is accepted or beat offered meanwhile. The ``clk`` side holds a
 restart flag from reset until it has seen the request low through its whole
-synchronizer; the flag is the "core in reset" level sent to the bridge.
+synchronizer; the flag is the "core in reset" level sent to the bridge, and
+while it is set the ``clk`` side performs no access.
 While the bridge sees it, every access completes at once with PSLVERR, and a
 pending access completes with PSLVERR. A write that the reset interrupts may
 have been performed before the reset, which then clears it. No access is
@@ -192,7 +197,9 @@ replayed after the release.
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-Registers, queues and traffic in the ``clk`` domain are untouched. An access
+Registers, queues and traffic in the ``clk`` domain are untouched. The
+bridge's address, direction and write-data registers have no reset, so an
+interrupted request keeps its own values. An access
 that the reset interrupts is performed once, with the address and data that
 it started with, or not at all. After the release the bridge waits eight
 ``apb_pclk`` cycles and until the acknowledge is low before it starts a

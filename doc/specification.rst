@@ -52,8 +52,12 @@ burst's first symbol are zero, so ``x[k]`` of symbol ``n`` is zero for
 tie rule below selects state 0 as every winner.
 
 The forgetting factor is ``lambda = 1 - 2^-m`` with the shift ``m`` set by
-the LAMBDA register (2 to 12). Division by ``lambda`` is the shift-and-add
-``Q + (Q >>> m) + (Q >>> 2m)``.
+the LAMBDA register (3 to 10). Division by ``lambda`` is the rounded
+shift-and-add ``Q + ((Q + 2^(m-1)) >>> m) + ((Q + 2^(2m-1)) >>> 2m)``. A
+window shorter than eight symbols (``m = 2``) lets the diagonal of taps not
+yet excited grow until ``pi`` saturates, and above ``m = 10`` the shifted
+terms vanish at the matrix word's resolution, so the register is clamped to
+3 to 10.
 
 Symbols and decisions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -83,7 +87,8 @@ is honoured only inside the preamble, that is while the burst's symbol index
 ``n`` is below the preamble length that the tag's PREAMBLE register held at
 the burst's start marker. There the add-compare-select keeps only the state
 equal to the known value: every other new state gets the saturated path
-metric (see `Add-compare-select`_). The qualified flag is a named signal
+metric (see `Add-compare-select`_). The preamble length is taken from the
+register when the burst's first symbol is committed. The qualified flag is a named signal
 (``known_qualified``) in the add-compare-select unit. Outside the preamble
 the flag is ignored.
 
@@ -113,7 +118,7 @@ reciprocal g              17    16       unsigned
 gain k (I, Q)             18    16
 branch metric B           16    12       unsigned
 path metric M             20    12       unsigned
-delta (DELTA register)    24    18       unsigned
+delta (DELTA register)    23    18       unsigned, below 32
 ========================= ===== ======== ===========================
 
 Multiply-accumulate
@@ -140,10 +145,21 @@ pi         ``pi_i = sum_k P_ik x_k``, see `Pi order`_             16    ``pi_i =
 d          ``lambda_18 + sum_i Re(pi_i conj(x_i))``               16    ``d = min(max(v, 0), 2^28 - 1)``
 k          ``pi_i g``                                             18    ``k_i = sat_18(v)``
 h          ``h_i + k_i conj(e)``                                  10    ``h_i' = sat_24(v)``
-P          ``P_ik - k_i conj(pi_k)``                              16    ``Q = sat_24(v)``, then ``P' = sat_24(Q + (Q >>> m) + (Q >>> 2m))``
+P          ``(P_ik << 16) + 2^15 - k_i conj(pi_k)``               0     ``Q = sat_24(v >>> 16)``, then ``P'`` below
 ========== ====================================================== ===== ==========================================
 
-``lambda_18 = 2^18 - 2^(18-m)``. The sample enters the error accumulators as
+``lambda_18 = 2^18 - 2^(18-m)``. The P operation rounds to nearest: its
+single term is accumulated unshifted over the aligned and offset word, and
+the shift is applied once to the sum. The stored word is
+``P' = sat_24(Q + ((Q + 2^(m-1)) >>> m) + ((Q + 2^(2m-1)) >>> 2m))``, and
+on the diagonal (``i = k``) its imaginary part is written as zero.
+
+Both choices keep the tracker stable. ``k pi^H`` is exactly Hermitian, so
+the only error that the upper-triangle storage can accumulate is the
+imaginary part of the diagonal, which the forgetting factor amplifies by
+``1/lambda`` every symbol; writing it as zero removes it. A floored P term
+biases every word upward by half an LSB per symbol, which at ``m = 8``
+equals the forgetting growth itself. The sample enters the error accumulators as
 ``r << 1`` (14 fraction bits). In the metric operation the A operand is
 ``err_j`` extended to 24 bits and the B operand is ``err_j``; only the real
 part is accumulated and it is never negative. In the h operation the A
@@ -270,7 +286,9 @@ cycles           operation    burst  data
 That is 155 operations and five gap cycles. The metric of branch ``s -> j``
 leaves engine ``s`` in cycle ``20 + j``; the add-compare-select selects state
 ``j`` in cycle ``21 + j``, and engine ``j`` holds ``w_j`` from cycle
-``23 + j``. The last selection (cycle 28) is followed by the first pi
+``23 + j``. The eight additions ``M_s + B_sj`` are made as the metrics
+arrive, into the add-compare-select's input register, so that the selection
+cycle holds only the eight-way comparison. The last selection (cycle 28) is followed by the first pi
 multiply in cycle 33, five cycles later.
 
 Bank access
@@ -414,4 +432,5 @@ modulo 128, whose bit 0 is the old set), ``last`` (the end marker), ``known``,
 ``known_value``, ``in_preamble`` (``n`` below the latched preamble length),
 ``release`` (a regular release is due after this symbol), ``shift`` (``m``),
 ``delta`` and the sample's ``I`` and ``Q``. ``shift`` and ``delta`` are
-copied from the registers when the slot is committed.
+copied from the registers when the slot is committed, and the preamble
+length when a burst's first symbol is committed.

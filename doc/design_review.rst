@@ -1,0 +1,271 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, with only the requirements and the plan to work from. Each finding
+below carries its failing case, its severity, the change made (or the
+reason for none) and the test or run that covers it. The specification
+(:doc:`specification`, :doc:`interface`) is the plan as changed by these
+findings.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the whole tracker update inside one lockstep slot, the last
+       branch metric, the add-compare-select and a queue of eight engines
+       at the shared reciprocal stretch the slot to 161 to 168 cycles,
+       1,288 to 1,344 per symbol against 1,280.
+     - high
+     - The update is split over two slots: e, k, h and P of a symbol run in
+       the next slot, and the reciprocal has a whole slot. The slot table
+       closes at 155 operations and five gap cycles.
+     - Slot table in the specification; bench run ``test=workload``
+       prints ``FIGURE cycles_per_symbol``, held to at most 1,280 with the
+       engine count by the sign-off goal.
+   * - R2
+     - Branch metrics predicted ``h0 a_j + ...`` while the tracker fits
+       ``r = h^H x``. With taps (1, 0.5j) and a noise-free symbol pair the
+       true branch scores worse than a wrong one.
+     - high
+     - One model, ``r = h^H x``, for metrics, tail feedback and tracker:
+       every prediction uses conjugated taps.
+     - Model self-test on a noiseless complex multipath channel (all
+       decisions right, taps converge); bench run ``test=multipath``.
+   * - R3
+     - A toggle handshake in the APB bridge replays or invents a write on
+       a reset of either domain alone, and an access during a core reset
+       waits forever.
+     - high
+     - Four-phase level handshake, idle low on both sides, a "core in
+       reset" level into the APB domain that answers PSLVERR at once, and
+       no request taken after a core reset until it has been seen low.
+     - APB unit testbench; bench runs ``test=core_reset`` and
+       ``test=apb_reset``; crossing entries in the sign-off configuration.
+   * - R4
+     - Taps fetched for a slot whose burst is chosen late, or an idle slot,
+       belong to another burst or are two updates old.
+     - medium
+     - The next slot's burst and first-symbol flag are committed in cycle
+       12, before the prefetch; a late sample waits; idle slots still
+       prefetch.
+     - Bench runs ``test=one_burst`` and ``test=two_bursts`` with samples
+       arriving mid-slot, compared with the model.
+   * - R5
+     - A capture register in a bank-pair channel lies about 149 um from any
+       row outside its stack, so spares on an outside grid miss the 150 um
+       rule (183 um at a 212 um pitch).
+     - medium
+     - Three spare clusters inside every channel, on the APB clock and
+       chain as well.
+     - Floorplan check script, spare distance by kind, placed and routed.
+   * - R6
+     - A sample buffer flush with the north edge in a 710 um column leaves
+       two 12 um slits for 42 pins and their routes.
+     - medium
+     - The buffer is set back at least 40 um behind a band of input
+       registers, and the column widens to about 800 um.
+     - Floorplan check script (pin sides, keep-outs); global route without
+       overflow at the north centre.
+   * - R7
+     - Writing STATUS back to clear one bit erases an event that arrived
+       after the read, and a set and a clear in one cycle have no stated
+       winner.
+     - medium
+     - Write 1 to clear; an event in the cycle of the clearing write wins.
+     - APB unit testbench (event in exactly the clearing cycle); bench run
+       ``test=registers`` (event between read and write, offset sweep).
+   * - R8
+     - A new burst on a tag inherits the previous burst's decisions as its
+       regressor, so its first updates see seven false entries.
+     - low
+     - Regressor entries before the burst's first symbol are zero.
+     - Model case ``same_tag``; bench run ``test=same_tag``.
+   * - R9
+     - The cell ceiling of 210,000 admits a netlist whose core at 60%
+       utilization exceeds 7 mm2.
+     - medium
+     - A die-area goal of 7 mm2 stands in the sign-off limits; the engine
+       count is set from the first synthesis.
+     - Sign-off goal ``die_area_um2``; cell count in the runs table.
+   * - R10
+     - One active burst runs one slot in three, not every slot.
+     - low
+     - None: the rate of 1,280/E cycles is the aggregate over interleaved
+       bursts. The specification states the rates for one to four bursts.
+     - Bench runs ``test=one_burst`` (480 cycles) and ``test=two_bursts``
+       (240 cycles).
+   * - R11
+     - The whole 3% static drop is given to the block although the chip's
+       grid adds its own.
+     - medium
+     - None: the 3% is the block's share, measured from its own supply
+       pins at the points where the chip's TopMetal2 crosses them; the
+       integration notes give the assumed pitch.
+     - Sign-off ``ir`` with power sources at those feed points.
+
+Second review
+-------------
+
+These cases were worked through the plan after the first review. Each
+entry states whether it held for the plan and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The only release rule traces back 32 symbols every eight, so the
+       last 24 or more decisions of every burst are never released, and a
+       burst shorter than 32 symbols releases nothing.
+     - high
+     - End release: after the end marker a traceback from the best state
+       releases every remaining decision in beats with a count and a last
+       flag (``dec_data[30:26]``). Winner words are addressed by a running
+       position per tag, so the next burst on the tag needs no wait.
+     - Model cases ``short_bursts`` (lengths 1 to 47) and every other case;
+       bench runs ``test=same_tag`` and all case runs.
+   * - S2
+     - Nothing at the ports marks where the preamble ends, so a preamble
+       of 100 known, 16 unknown and 100 known symbols is read two ways.
+     - medium
+     - A PREAMBLE register per tag, sampled at the start marker; the known
+       flag is honoured while the symbol index is below it.
+     - Model case ``known``; bench run ``test=known``.
+   * - S3
+     - A long decoder stall lets the scheduler overwrite winner words that
+       a pending traceback still needs, 33 symbols after it fell due.
+     - high
+     - The scheduler commits a tag's symbol only while fewer than 64 of its
+       winner words are in use, and only with room in the traceback
+       request queue; full queues then lower ``smp_ready``.
+     - Bench run ``test=backpressure`` (stall over 25,000 cycles with four
+       bursts).
+   * - S4
+     - A short core reset falls between two APB clock edges, so the bridge
+       never sees it and PREADY hangs; a request synchronizer reset to low
+       counts as "seen low" and replays the write.
+     - high
+     - The restart flag set by reset is the "core in reset" level and is
+       cleared only after a low request has passed the whole
+       synchronizer, so the bridge always sees it while a request is up.
+     - APB unit testbench (8 ns reset at swept phases); bench run
+       ``test=core_reset``.
+   * - S5
+     - An APB reset during a write drops the request while the core side
+       still sees it high, and the write lands with reset or changed
+       address and data.
+     - medium
+     - Address, direction and data are held in registers without reset,
+       loaded only at a new request; after its reset the bridge waits eight
+       cycles and for the acknowledge to fall before a new request.
+     - APB unit testbench (APB reset at swept phases); bench run
+       ``test=apb_reset``.
+
+Review of the specification
+---------------------------
+
+The specification changed the plan (engines sequence their own bank pairs,
+the winner's taps are read again instead of stored, a read-bus unit, a
+running winner-memory position, the end release, the PREAMBLE registers).
+It was reviewed in the same way, by working cases through it with a
+bit-exact script of the arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - One survivor on the correct path, eight-tap channel, 25 dB, m = 6:
+       the imaginary part of the diagonal ``P`` words grows from 13 to
+       8,999 LSB in 300 symbols, ``d`` clamps to 0 and the reciprocal
+       saturates from symbol 299.
+     - high
+     - The imaginary part of every diagonal word is written as zero.
+     - Model self-test over long bursts; ``multipath`` and ``noisy``
+       cases through the bench.
+   * - C2
+     - With floored P terms, m = 7 to 12 collapse: at m = 8 the diagonal
+       falls from 2,356 to 844 LSB by symbol 600, then ``P`` saturates.
+     - high
+     - The P operation and the shift-and-add by ``1/lambda`` round to
+       nearest.
+     - Model self-test at m = 3 and 10.
+   * - C3
+     - m = 2 gives a four-symbol window, shorter than the channel; the
+       unexcited diagonals grow to 26.8 and ``pi`` saturates.
+     - medium
+     - LAMBDA acts between 3 and 10 (above 10 the shifted terms vanish at
+       the word's resolution).
+     - Bench run ``test=registers`` reads the stored value back; model
+       self-test at the bounds.
+   * - C4
+     - The specification named no outline, macro places, pin sides,
+       grid or port budgets, although the outline is frozen at RTL freeze.
+     - medium
+     - :doc:`floorplan` derives them from the first synthesis.
+     - Floorplan check script in CI.
+   * - C5
+     - An APB reset resets the bridge's address bits one by one while the
+       core side takes the request, so a write to DELTA lands in LAMBDA.
+     - medium
+     - The address, direction and data registers have no reset; stated in
+       the interface.
+     - APB unit testbench; bench run ``test=apb_reset``.
+   * - C6
+     - A source that sends 100 samples of tag 0, then 100 of tag 1, fills
+       queue 0 and is served at 480 cycles per symbol.
+     - medium
+     - None in the design: one queue full must stop the port. The
+       interface states that the rate needs interleaved tags.
+     - Bench run ``test=workload`` presents the tags interleaved.
+   * - C7
+     - A core reset from 1 to 9 ns against APB edges at 0, 20 and 40 ns:
+       a core side that does not hold off while its restart flag is set
+       performs the write at 40 ns, after the release.
+     - low
+     - No access is performed while the restart flag is set.
+     - APB unit testbench with short resets at swept phases.
+   * - C8
+     - DELTA = 0x800000 loads a diagonal of -32.0, so ``d`` clamps to 0.
+     - low
+     - DELTA is 23 bits wide.
+     - Bench run ``test=registers``.
+   * - C9
+     - PREAMBLE "at the start marker" can mean acceptance or commit, up to
+       64 samples apart.
+     - low
+     - It is sampled when the burst's first symbol is committed.
+     - Bench run ``test=known``.
+   * - C10
+     - Eight 36-bit additions and an eight-way 20-bit comparison in one
+       cycle estimate at 9.0 ns at the slow corner, against 7.5 ns.
+     - medium
+     - The additions move into the input register stage of the
+       add-compare-select; the selection cycle holds the comparison only.
+     - Placed timing at the slow corner (runs table).
+
+The same review found the slot program sound: every operand is present
+when issued, the free command cycles are 30 to 42 and 45 and 47, no bank
+reads and writes in one cycle, the five-cycle rule holds, and the
+reciprocal needs a latency of at most 38 cycles. It did not examine the
+routing of the 768 read-bus wires, hold, the clock tree or the IR budget.

@@ -1,0 +1,212 @@
+Floorplan
+=========
+
+Peridot-MLSE is a 4:1 strip with burst capture to the north and the
+deinterleaver to the south. The eight bank stacks sit flush on the two long
+edges, the engines fill the band between them, and a centre column holds the
+sample buffer, the traceback memory and the shared units. Samples enter over
+the centre column from the north, decisions leave over it to the south, and
+clocks, resets, APB and scan enter from the west.
+
+.. figure:: layout_placed.png
+
+   Placed layout. Bank stacks of even survivors on the north edge and of odd
+   survivors on the south edge, the sample buffer at the top of the centre
+   column and the traceback memory at its foot.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist so that standard cells and
+memories fill 60% of it before scan, buffering and the clock tree are added:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.60}
+
+The macros take 1.334 mm\ :sup:`2` (sixteen 256x48, one 512x32 two-port and
+one 256x32 memory). The die is exactly four times as wide as it is tall. The
+core is inset from the die by 21 sites (10.08 um) in x and three rows
+(11.34 um) in y, so that rows and the routing tracks of Metal1 to Metal5
+(0.48 um in x, 0.42 um in y) start in step with the die corner. The core
+height is rounded to whole rows of 3.78 um, which moves the utilization by
+less than 0.2%.
+
+The table gives the outline for the planned cell area and for the limits of
+the plan. The floorplan stage writes the figures of the netlist that it reads
+to ``build/flow/floorplan.txt``.
+
+=================== ============ ============ ============
+cell area (mm2)     1.500        2.000        2.790
+=================== ============ ============ ============
+core (um)           4379.5 x     4742.4 x     5271.8 x
+                    1077.3       1168.0       1300.3
+die (um)            4399.9 x     4762.8 x     5292.0 x
+                    1100.0       1190.7       1323.0
+die area (mm2)      4.84         5.67         7.00
+half width (um)     1789.9       1971.4       2235.8
+slot pitch (um)     397.8        458.3        546.5
+middle band (um)    542.2        632.9        765.2
+=================== ============ ============ ============
+
+A cell area above 2.79 mm\ :sup:`2` gives a die above the 7 mm\ :sup:`2`
+goal. Below about 1.2 mm\ :sup:`2` the four stacks of a half no longer fit
+and the floorplan stage stops with an error.
+
+Bank stacks
+-----------
+
+Each survivor's bank pair is a stack of its two 256x48 memories (596.48 x
+118.78 um) facing each other across a 30 um channel. All signal pins of the
+memory lie on one long edge, so the two memories are turned to put that edge
+on the channel, and the channel holds the pair's command and capture
+registers next to the pins. A stack is 596.48 x 267.56 um and the channel
+holds seven whole rows (26.46 um).
+
+======== ========== ==================== ===========================
+survivor edge       ``u_bank_a`` (outer) ``u_bank_b`` (inner)
+======== ========== ==================== ===========================
+even     north      R0, flush on the edge MX, 30 um below ``u_bank_a``
+odd      south      MX, flush on the edge R0, 30 um above ``u_bank_a``
+======== ========== ==================== ===========================
+
+Each half of the strip has four slots, evenly spaced from the core edge to
+the centre column, with a pitch of (half width − 596.48 um) / 3. Survivors 0
+to 3 take the slots of the west half and 4 to 7 those of the east half, in
+order along the strip, so north and south stacks alternate and every engine
+has its own stack within about 300 um. Survivors are found by the number in
+each memory's instance path ahead of ``u_bank_a`` or ``u_bank_b``, and the
+memories by their master, so no position is typed per instance.
+
+Centre column
+-------------
+
+The centre column is 800 um wide and centred on the die. The sample buffer
+(685.49 x 219.77 um, R0, pins to the south) is centred in it and set back
+eleven rows (41.58 um) from the north edge, which leaves a band for the
+input registers between the memory and the sample pins, and 57 um free on
+each side for the routes down the column. The traceback memory (416.64 x
+118.78 um, MX, pins to the north) is centred on the south edge under the
+decision pins. The scheduler, add-compare-select, reciprocal, read-bus
+registers and register file are placed between the two.
+
+Keep-outs
+---------
+
+Hard placement blockages keep cells away from the macro edges that the
+router needs. The channel itself carries none, because it holds the pair's
+registers.
+
+======================================= ======== ===============================
+edge                                    width    reason
+======================================= ======== ===============================
+both ends of a bank stack               40 um    mouths of the channel, where its
+                                                 nets leave on Metal3 and Metal5
+back of a bank stack, toward the band   10 um    pin access at the macro edge
+pin edge of the sample buffer and       40 um    escape of about 370 and 190 pins
+traceback memory
+sides of the sample buffer and          10 um    pin access at the macro edge
+traceback memory
+======================================= ======== ===============================
+
+A halo of 40 um at pin edges follows the kit notes, where stacked memories
+with 20 um halos failed global routing and 40 um passed. Rows are cut under
+every macro.
+
+Pins
+----
+
+================================== ======== =============================== =================
+ports                              edge     span                            layers
+================================== ======== =============================== =================
+``smp_*``                          north    the centre column               Metal2, Metal4
+``dec_*``                          south    the centre column               Metal2, Metal4
+``clk``, ``rst_n``, ``apb_*``,     west     between the corner stacks,      Metal3, Metal5
+``scan_*``                                  10 um clear of each
+``VDD``, ``VSS``                   --       TopMetal1 straps                TopMetal1
+================================== ======== =============================== =================
+
+Signals route on Metal2 to Metal5. TopMetal1 carries only the power grid and
+nothing is drawn above it.
+
+Power grid
+----------
+
+====================== ========== ============ ========= =========================================
+layer                  direction  width (um)   pitch     use
+====================== ========== ============ ========= =========================================
+Metal1                 horizontal 0.44         3.78      rails along the rows
+Metal5                 horizontal 2.0          20 um     over each memory, across its Metal4 pins
+TopMetal1              vertical   4.0          75.6 um   straps and the block's supply pins
+====================== ========== ============ ========= =========================================
+
+Each TopMetal1 pitch holds one VDD and one VSS strap. The rails are joined to
+the straps by via stacks. The memories' supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) run upright on Metal4 and are crossed by the
+Metal5 straps of a macro grid, which is joined to TopMetal1 where the straps
+cross the memory. ``VDD!`` and ``VDDARRAY!`` both connect to ``VDD``.
+
+Placement
+---------
+
+The scan flops are swapped in after the pins are placed and before the grid
+is built. Global placement aims at a density of 0.70. Each engine's cells
+start beside their own stack (the engine number is taken from the
+``u_engine`` element of the instance path), and the placer spreads them from
+there. Placement regions are not used, because every region is closed to all
+cells outside it, clock and repair buffers included. After global placement
+the spare cells are added and the scan chains are stitched by location. The
+detailed placement stage then buffers the ports, repairs slew, capacitance
+and fanout from placement wires, and legalizes.
+
+Timing after placement is reported at the slow corner (1.08 V, 125 C) with
+the functional constraints, ideal clocks, 0.24 ns setup uncertainty on
+``clk`` and derates of 0.95 early and 1.05 late on cell and net delays.
+
+Flow
+----
+
+Each stage reads the database of the one before it and writes its own
+database and a DEF to ``build/flow``. A stage runs again only when the
+content of one of its inputs changes, so any stage can be rerun with ``make
+redo-STAGE`` and the stages after it follow only if its result differs.
+
+============== ============================================ =========================
+stage          work                                         reads
+============== ============================================ =========================
+floorplan      die, core, rows and tracks from the netlist  synthesized netlist
+macros         memories, keep-outs, cut rows                floorplan
+pins           ports on their edges                         macros
+scan           scan flops in place of plain flops           pins
+power          supply nets and the grid                     scan
+global_place   engine seeds, global placement               power, constraints
+stitch         spare cells, scan chains by location         global_place
+detail_place   port buffers, electrical repair, legalizing  stitch, constraints
+timing         setup report at the slow corner              detail_place, constraints
+============== ============================================ =========================
+
+Clock tree synthesis and routing follow ``detail_place`` as further stages
+of the same form.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the floorplan and placed DEFs and the
+settings in ``flow/settings.tcl``, and fails unless every rule below holds.
+
+======================= ============================================================
+rule                    bound
+======================= ============================================================
+utilization             60 ± 1% of the core at the floorplan, macros included
+aspect                  die width over height 4 ± 1%
+bank stacks             the edge, half, order, orientation and 30 um channel above
+memories                centred in the column, set back 40 um or more (sample
+                        buffer), flush on the south edge (traceback), pins inward
+keep-outs               no standard cell inside any keep-out of the table above
+pins                    on their edge and span, on the layers above
+layers                  no wire above TopMetal1, no signal wire above Metal5
+scan                    every flop a scan flop on a chain from ``scan_in[i]`` to
+                        ``scan_out[i]``, each chain on one clock
+spares                  each kind (NAND, NOR, inverter, MUX, scan flop) within
+                        150 um of every cell
+======================= ============================================================
