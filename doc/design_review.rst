@@ -254,7 +254,8 @@ bit-exact script of the arithmetic.
      - PREAMBLE "at the start marker" can mean acceptance or commit, up to
        64 samples apart.
      - low
-     - It is sampled when the burst's first symbol is committed.
+     - It is sampled when the start sample is accepted at the port and
+       travels with the sample through the queue.
      - Bench run ``test=known``.
    * - C10
      - Eight 36-bit additions and an eight-way 20-bit comparison in one

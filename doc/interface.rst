@@ -148,9 +148,9 @@ Requests that meet
 * A clearing write and a new event on one STATUS bit in the same cycle: the
   bit is set afterwards.
 * A write of LAMBDA, DELTA or a PREAMBLE register while a burst runs:
-  PREAMBLE is sampled when the burst's first symbol is committed, so the
-  burst keeps its length. A write between the start sample's acceptance and
-  that commit applies to the burst. LAMBDA and DELTA are read at every slot commit, so the change
+  PREAMBLE is sampled when the burst's start sample is accepted at the port,
+  so the burst keeps its length, and a write after that acceptance applies
+  to the tag's next burst. LAMBDA and DELTA are read at every slot commit, so the change
   applies to every slot committed after the write. Software should change
   them only while STATUS.BUSY is 0.
 * A write of CONTROL.ENABLE = 0 while samples arrive: ``smp_ready`` falls

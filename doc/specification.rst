@@ -88,7 +88,8 @@ is honoured only inside the preamble, that is while the burst's symbol index
 the burst's start marker. There the add-compare-select keeps only the state
 equal to the known value: every other new state gets the saturated path
 metric (see `Add-compare-select`_). The preamble length is taken from the
-register when the burst's first symbol is committed. The qualified flag is a named signal
+register when the start-marked sample is accepted at the port, and travels
+with it through the queue. The qualified flag is a named signal
 (``known_qualified``) in the add-compare-select unit. Outside the preamble
 the flag is ignored.
 
@@ -432,5 +433,5 @@ modulo 128, whose bit 0 is the old set), ``last`` (the end marker), ``known``,
 ``known_value``, ``in_preamble`` (``n`` below the latched preamble length),
 ``release`` (a regular release is due after this symbol), ``shift`` (``m``),
 ``delta`` and the sample's ``I`` and ``Q``. ``shift`` and ``delta`` are
-copied from the registers when the slot is committed, and the preamble
-length when a burst's first symbol is committed.
+copied from the registers when the slot is committed; the preamble length
+was copied when the burst's start sample was accepted.
