@@ -130,7 +130,7 @@ STATUS
 bits      name                access  meaning
 ========= =================== ======= ====================================================
 [0]       SEQUENCE_ERROR      W1C     a sample was dropped as a sequence error
-[1]       DATA_SATURATED      W1C     an error, tap or matrix word was clamped when written
+[1]       DATA_SATURATED      W1C     a clamp of ``e``, ``h'``, ``Q`` or ``P'`` changed a value in an update
 [7:2]     --                  RO 0    reserved
 [11:8]    OPEN                RO      burst open at the input, one bit per tag
 [12]      BUSY                RO      a sample is queued or a symbol or beat is in flight
