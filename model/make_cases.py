@@ -1,0 +1,329 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mlse_model as model
+
+SAMPLE_SCALE = 1 << 13
+SAMPLE_LIMIT = (1 << 15) - 1
+SYMBOL_VALUES = tuple(complex(re, im) / 65536 for re, im in model.SYMBOLS)
+
+# complex multipath channels, r = sum c[k] a[n-k]
+MULTIPATH = (1.0, 0.45 - 0.3j, 0.25j, -0.15, 0.1 + 0.05j, -0.05j, 0.03, 0.02)
+CHANNEL_B = (0.9 + 0.2j, -0.35 + 0.3j, 0.2 - 0.15j, 0.12j, -0.08 + 0.04j, 0.05, -0.03j, 0.02)
+CHANNEL_C = (0.7 - 0.5j, 0.4 + 0.25j, -0.2 + 0.2j, 0.1, 0.06 - 0.08j, 0.04j, -0.03, 0.015j)
+CHANNEL_D = (0.95j, 0.5 + 0.2j, -0.25, 0.15 - 0.1j, -0.1j, 0.06, 0.03 + 0.02j, -0.02)
+CHANNEL_E = (1.1, -0.4j, 0.2 + 0.1j, 0.0, 0.0, 0.0, 0.0, 0.0)
+CHANNELS = (MULTIPATH, CHANNEL_B, CHANNEL_C, CHANNEL_D)
+
+README = "README.rst"
+
+
+class Burst:
+    def __init__(self, tag, length, channel, snr_db, seed, preamble=0):
+        self.tag = tag
+        self.channel = channel
+        self.snr_db = snr_db
+        self.random = random.Random(seed)
+        self.symbols = [self.random.randrange(8) for _ in range(length)]
+        self.known = {n: self.symbols[n] for n in range(min(preamble, length))}
+        self.port = [self.quantize(n, self.received(n)) for n in range(length)]
+
+    def received(self, n):
+        value = sum(self.channel[k] * SYMBOL_VALUES[self.symbols[n - k]] for k in range(min(n + 1, model.TAPS)))
+        if self.snr_db is None:
+            return value
+        energy = sum(abs(c) ** 2 for c in self.channel)
+        sigma = (energy / 10 ** (self.snr_db / 10) / 2) ** 0.5
+        return value + sigma * complex(self.noise(), self.noise())
+
+    def noise(self):
+        # Sum of twelve uniform draws rather than random.gauss, so that the
+        # samples depend on no libm routine and regenerate identically.
+        return sum(self.random.random() for _ in range(12)) - 6.0
+
+    def quantize(self, n, value):
+        sample_i = int((value.real * SAMPLE_SCALE + 0.5) // 1)
+        sample_q = int((value.imag * SAMPLE_SCALE + 0.5) // 1)
+        if max(abs(sample_i), abs(sample_q)) > SAMPLE_LIMIT:
+            raise ValueError(f"tag {self.tag} sample {n} clips: {sample_i}, {sample_q}")
+        return sample_i, sample_q
+
+    def samples(self):
+        """(I, Q, known, value) of every symbol, in port units."""
+        return [(sample_i, sample_q, n in self.known, self.known.get(n, 0))
+                for n, (sample_i, sample_q) in enumerate(self.port)]
+
+    def words(self):
+        samples = self.samples()
+        return [
+            model.pack_sample(sample_i, sample_q, self.tag, n == 0, n == len(samples) - 1, known, value)
+            for n, (sample_i, sample_q, known, value) in enumerate(samples)
+        ]
+
+
+def interleave(lanes, joins=None):
+    """Round robin over lanes of sample words; lane l joins after joins[l] words have been sent."""
+    joins = joins or [0] * len(lanes)
+    positions = [0] * len(lanes)
+    order = []
+    while any(positions[lane] < len(lanes[lane]) for lane in range(len(lanes))):
+        sent = False
+        for lane in range(len(lanes)):
+            if joins[lane] <= len(order) and positions[lane] < len(lanes[lane]):
+                order.append(lanes[lane][positions[lane]])
+                positions[lane] += 1
+                sent = True
+        if not sent:
+            raise ValueError("no lane can send")
+    return order
+
+
+def registers(shift=model.RESET_LAMBDA, delta=model.RESET_DELTA, preambles=(0, 0, 0, 0)):
+    writes = [(model.REG_LAMBDA, shift), (model.REG_DELTA, delta)]
+    writes += [(address, length) for address, length in zip(model.REG_PREAMBLE, preambles)]
+    writes.append((model.REG_CONTROL, 1))
+    return writes
+
+
+def random_word(generator, tag, start=False, end=False):
+    return model.pack_sample(generator.randrange(-8192, 8192), generator.randrange(-8192, 8192), tag, start, end)
+
+
+# cases
+
+def case_workload():
+    bursts = [Burst(tag, 96, CHANNELS[tag], 18 + tag % 2 * 3, 100 + tag, 24) for tag in range(4)]
+    words = interleave([burst.words() for burst in bursts])
+    return registers(6, preambles=(24, 24, 24, 24)), words, bursts, \
+        "four noisy bursts on tags 0 to 3, round robin, preambles of 24"
+
+
+def case_multipath():
+    bursts = [Burst(0, 100, MULTIPATH, None, 200, 32)]
+    return registers(6, preambles=(32, 0, 0, 0)), bursts[0].words(), bursts, \
+        "noiseless multipath burst, preamble of 32, every decision correct"
+
+
+def case_noisy():
+    bursts = [Burst(2, 160, CHANNEL_B, 15, 300, 24), Burst(3, 150, CHANNEL_C, 20, 301, 24)]
+    words = interleave([burst.words() for burst in bursts], [0, 21])
+    return registers(5, 0x080000, (0, 0, 24, 24)), words, bursts, \
+        "two bursts at 15 and 20 dB on different channels, LAMBDA 5, DELTA 2.0"
+
+
+def case_one_burst():
+    bursts = [Burst(3, 128, CHANNEL_D, 25, 400, 16)]
+    return registers(3, preambles=(0, 0, 0, 16)), bursts[0].words(), bursts, \
+        "one burst on tag 3, long enough to fill its queue, LAMBDA 3"
+
+
+def case_two_bursts():
+    bursts = [Burst(0, 112, MULTIPATH, 20, 500, 16), Burst(2, 112, CHANNEL_C, 20, 501)]
+    words = interleave([burst.words() for burst in bursts])
+    return registers(4, preambles=(16, 0, 0, 0)), words, bursts, \
+        "tags 0 and 2 interleaved, tag 2 blind, tags 1 and 3 unused, LAMBDA 4"
+
+
+def case_backpressure():
+    bursts = [Burst(tag, 144, CHANNELS[(tag + 1) % 4], 20, 600 + tag, 24 if tag < 3 else 0) for tag in range(4)]
+    words = interleave([burst.words() for burst in bursts])
+    return registers(6, preambles=(24, 24, 24, 0)), words, bursts, \
+        "four bursts of 144, more than the winner memory and queue of a tag hold, tag 3 blind"
+
+
+def case_known():
+    main = Burst(1, 150, CHANNEL_B, 12, 700)
+    for n in list(range(20)) + list(range(36, 56)):
+        main.known[n] = main.symbols[n]
+    # probes past the preamble carry a wrong value, so that honouring one shows
+    for n in range(60, 150, 9):
+        main.known[n] = (main.symbols[n] + 3) % 8
+    blind = Burst(0, 40, CHANNEL_E, 25, 701)
+    blind.known = {n: (symbol + 4) % 8 for n, symbol in enumerate(blind.symbols)}
+    words = interleave([main.words(), blind.words()], [0, 60])
+    return registers(6, preambles=(0, 56, 0, 0)), words, [main, blind], \
+        "PREAMBLE1 56 over known, unknown and known symbols, wrong probes after it; tag 0 blind, all flagged"
+
+
+def case_same_tag():
+    bursts = [Burst(2, 44, CHANNEL_B, 22, 800, 16), Burst(2, 37, CHANNEL_D, 22, 801)]
+    words = bursts[0].words() + bursts[1].words()
+    return registers(8, preambles=(0, 0, 16, 0)), words, bursts, \
+        "two bursts on tag 2, the second blind and starting on the sample after the first ends"
+
+
+def case_short_bursts():
+    lengths = (1, 5, 8, 9, 31, 32, 33, 39, 40, 47)
+    bursts = [Burst(index % 4, length, CHANNELS[index % 4], 25, 900 + index, 8 if index % 4 < 3 else 0)
+              for index, length in enumerate(lengths)]
+    lanes = [sum((burst.words() for burst in bursts if burst.tag == tag), []) for tag in range(4)]
+    return registers(2, 0x200000, (8, 8, 8, 0)), interleave(lanes), bursts, \
+        "bursts of 1 to 47 symbols on all tags, tag 3 blind, LAMBDA 2 (acts as 3), DELTA 8.0"
+
+
+def case_sequence():
+    generator = random.Random(1000)
+    bursts = [Burst(0, 56, CHANNEL_C, 22, 1001, 16), Burst(1, 48, CHANNEL_B, 22, 1002),
+              Burst(3, 1, CHANNEL_E, 25, 1003, 1)]
+    words = interleave([bursts[0].words(), bursts[1].words()], [0, 4])
+
+    # no open burst, start on an open burst, end alone, start and end on an open burst, after the end
+    words.insert(0, random_word(generator, 3))
+    words.insert(30, random_word(generator, 0, start=True))
+    words.insert(45, random_word(generator, 2, end=True))
+    words.insert(60, random_word(generator, 1, start=True, end=True))
+    words.append(random_word(generator, 0))
+    words.insert(90, bursts[2].words()[0])
+    return registers(15, preambles=(16, 0, 0, 1)), words, bursts, \
+        "five samples that break the burst rules among three bursts, tag 1 blind, LAMBDA 15 (acts as 10)"
+
+
+CASES = {
+    "workload": case_workload,
+    "multipath": case_multipath,
+    "noisy": case_noisy,
+    "one_burst": case_one_burst,
+    "two_bursts": case_two_bursts,
+    "backpressure": case_backpressure,
+    "known": case_known,
+    "same_tag": case_same_tag,
+    "short_bursts": case_short_bursts,
+    "sequence": case_sequence,
+}
+
+
+def build_case(name):
+    writes, words, bursts, description = CASES[name]()
+    stream = model.SampleStream()
+    for address, data in writes:
+        stream.write(address, data)
+    for word in words:
+        stream.accept(word)
+    if stream.data_saturated:
+        raise ValueError(f"case {name} saturates")
+    if any(burst is not None for burst in stream.open):
+        raise ValueError(f"case {name} leaves a burst open")
+    beats = stream.beats_by_tag()
+    expect = [len(words), len(beats), len(writes), stream.count_symbols, stream.count_dropped, stream.status()]
+    return {
+        "writes": writes,
+        "words": words,
+        "bursts": bursts,
+        "description": description,
+        "beats": beats,
+        "expect": expect,
+        "stream": stream,
+    }
+
+
+def write_lines(path, comment, lines):
+    with open(path, "w") as handle:
+        handle.write(f"// {comment}\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def write_case(folder, name, case):
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "samples.hex"), f"{name}: smp_data[39:0] in presentation order",
+                [f"{word:010x}" for word in case["words"]])
+    write_lines(os.path.join(folder, "beats.hex"), f"{name}: dec_data[31:0], in order within each tag",
+                [f"{word:08x}" for word in case["beats"]])
+    write_lines(os.path.join(folder, "regs.hex"), f"{name}: register writes, address and data",
+                [f"{address:03x}{data:08x}" for address, data in case["writes"]])
+    write_lines(os.path.join(folder, "expect.hex"),
+                f"{name}: samples, beats, writes, COUNT_SYMBOLS, COUNT_DROPPED, STATUS[1:0]",
+                [f"{value:08x}" for value in case["expect"]])
+
+
+def write_readme(path, cases):
+    rows = [("case", "samples", "beats", "dropped", "status", "content")]
+    for name, case in cases.items():
+        samples, beats, _, _, dropped, status = case["expect"]
+        rows.append((name, str(samples), str(beats), str(dropped), str(status), case["description"]))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = " ".join("=" * width for width in widths)
+    table = [rule, " ".join(text.ljust(width) for text, width in zip(rows[0], widths)).rstrip(), rule]
+    table += [" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows[1:]]
+    table.append(rule)
+
+    text = f"""Bench cases
+===========
+
+Every file in this folder is generated by ``model/make_cases.py`` from the
+bit-exact model in ``model/mlse_model.py`` and must not be edited by hand.
+After a change of the model or of a case, regenerate the folder from the
+repository root::
+
+    python3 model/make_cases.py
+
+The model self-tests (``tests/test_model.py``) regenerate the cases into a
+temporary folder and fail if any file here differs.
+
+Each case folder holds four ``$readmemh`` files, each starting with one
+comment line. Every case writes its registers before the first sample, and
+every burst is closed by its last sample.
+
+=========== ======================================================================
+file        one line per
+=========== ======================================================================
+samples.hex sample presented at the port, in order, 10 digits of ``smp_data[39:0]``
+beats.hex   expected decision beat, 8 digits of ``dec_data[31:0]``, grouped by tag
+regs.hex    register write, 11 digits: 12-bit address, then 32-bit data
+expect.hex  samples, beats, register writes, COUNT_SYMBOLS, COUNT_DROPPED and
+            STATUS[1:0] (SEQUENCE_ERROR in bit 0, DATA_SATURATED in bit 1)
+=========== ======================================================================
+
+The beats of one tag are in release order. The order between tags is not
+fixed by the design, so a bench must compare each tag on its own.
+
+A blind burst has no honoured known symbol. Its survivors then stay close to
+rotations of one another and its path metrics tie often, so its decisions
+depend on the last bit of the tracker arithmetic and on the tie rules of the
+add-compare-select. Trained bursts decide correctly even with small
+arithmetic errors, which is why most cases hold a blind burst or use
+LAMBDA 3, where a tracker without the stable P update fails within 100
+symbols. The bursts of ``one_burst``, ``two_bursts`` and ``backpressure``
+are long enough to fill the input queues (and, in ``backpressure``, the
+winner memory), which the rate and stall checks of the bench need.
+
+{chr(10).join(table)}
+"""
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def generate(output, names=None):
+    cases = {}
+    for name in names or CASES:
+        cases[name] = build_case(name)
+        write_case(os.path.join(output, name), name, cases[name])
+    if names is None:
+        write_readme(os.path.join(output, README), cases)
+    return cases
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description="Generate the bench cases from the bit-exact model.")
+    parser.add_argument("--output", default=os.path.join(root, "tests", "cases"), help="folder for the cases")
+    parser.add_argument("names", nargs="*", help="cases to generate, all by default")
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.names if name not in CASES]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+
+    cases = generate(arguments.output, arguments.names or None)
+    for name, case in cases.items():
+        samples, beats, _, symbols, dropped, status = case["expect"]
+        print(f"{name:13s} samples {samples:4d} symbols {symbols:4d} dropped {dropped} beats {beats:3d} status {status}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
