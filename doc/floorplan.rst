@@ -32,26 +32,28 @@ core is inset from the die by 21 sites (10.08 um) in x and three rows
 height is rounded to whole rows of 3.78 um, which moves the utilization by
 less than 0.2%.
 
-The table gives the outline for the planned cell area and for the limits of
-the plan. The floorplan stage writes the figures of the netlist that it reads
-to ``build/flow/floorplan.txt``.
+The table gives the outline for the planned cell area and for the
+synthesized netlist (140,512 cells). The floorplan stage writes the figures
+of the netlist that it reads to ``build/flow/floorplan.txt`` and
+``build/flow/macros.txt``.
 
-=================== ============ ============ ============
-cell area (mm2)     1.500        2.000        2.790
-=================== ============ ============ ============
-core (um)           4379.5 x     4742.4 x     5271.8 x
-                    1077.3       1168.0       1300.3
-die (um)            4399.9 x     4762.8 x     5292.0 x
-                    1100.0       1190.7       1323.0
-die area (mm2)      4.84         5.67         7.00
-half width (um)     1789.9       1971.4       2235.8
-slot pitch (um)     397.8        458.3        546.5
-middle band (um)    542.2        632.9        765.2
-=================== ============ ============ ============
+=================== ================== ==================
+                    planned            synthesized
+=================== ================== ==================
+cell area           2.000 mm2          2.230 mm2
+core                4742.40 x 1168.02  4908.96 x 1209.60
+die                 4762.80 x 1190.70  4929.12 x 1232.28
+die area            5.671 mm2          6.074 mm2
+utilization         60.18%             60.02%
+half width          1971.36            2054.40
+slot pitch          458.29             485.97
+middle band         632.90             674.48
+=================== ================== ==================
 
-A cell area above 2.79 mm\ :sup:`2` gives a die above the 7 mm\ :sup:`2`
-goal. Below about 1.2 mm\ :sup:`2` the four stacks of a half no longer fit
-and the floorplan stage stops with an error.
+Lengths are in um. The die stays within the 7 mm\ :sup:`2` goal while the
+cell area stays under about 2.76 mm\ :sup:`2`. Below about 0.78
+mm\ :sup:`2` the two stacks of one edge and half would overlap, and the
+floorplan stage stops with an error.
 
 Bank stacks
 -----------
@@ -63,18 +65,18 @@ on the channel, and the channel holds the pair's command and capture
 registers next to the pins. A stack is 596.48 x 267.56 um and the channel
 holds seven whole rows (26.46 um).
 
-======== ========== ==================== ===========================
-survivor edge       ``u_bank_a`` (outer) ``u_bank_b`` (inner)
-======== ========== ==================== ===========================
-even     north      R0, flush on the edge MX, 30 um below ``u_bank_a``
-odd      south      MX, flush on the edge R0, 30 um above ``u_bank_a``
-======== ========== ==================== ===========================
+======== ======= ========================== ==========================
+survivor edge    ``u_bank_a`` (outer)       ``u_bank_b`` (inner)
+======== ======= ========================== ==========================
+even     north   R0, flush on the edge      MX, 30 um below ``u_bank_a``
+odd      south   MX, flush on the edge      R0, 30 um above ``u_bank_a``
+======== ======= ========================== ==========================
 
 Each half of the strip has four slots, evenly spaced from the core edge to
 the centre column, with a pitch of (half width − 596.48 um) / 3. Survivors 0
 to 3 take the slots of the west half and 4 to 7 those of the east half, in
-order along the strip, so north and south stacks alternate and every engine
-has its own stack within about 300 um. Survivors are found by the number in
+order along the strip, so north and south stacks alternate and each engine
+has its own stack a slot away from its neighbours' stacks. Survivors are found by the number in
 each memory's instance path ahead of ``u_bank_a`` or ``u_bank_b``, and the
 memories by their master, so no position is typed per instance.
 
@@ -97,21 +99,22 @@ Hard placement blockages keep cells away from the macro edges that the
 router needs. The channel itself carries none, because it holds the pair's
 registers.
 
-======================================= ======== ===============================
+======================================= ======== ===================================
 edge                                    width    reason
-======================================= ======== ===============================
+======================================= ======== ===================================
 both ends of a bank stack               40 um    mouths of the channel, where its
                                                  nets leave on Metal3 and Metal5
 back of a bank stack, toward the band   10 um    pin access at the macro edge
 pin edge of the sample buffer and       40 um    escape of about 370 and 190 pins
 traceback memory
-sides of the sample buffer and          10 um    pin access at the macro edge
-traceback memory
-======================================= ======== ===============================
+sides of the sample buffer              57 um    routes from the input band down the
+                                                 column, out to the column edges
+sides of the traceback memory           10 um    pin access at the macro edge
+======================================= ======== ===================================
 
-A halo of 40 um at pin edges follows the kit notes, where stacked memories
-with 20 um halos failed global routing and 40 um passed. Rows are cut under
-every macro.
+The 40 um at pin edges follows ``signoff help closing`` (ihp-sg13g2, at
+size), where stacked memories with 20 um halos failed global routing and
+40 um passed. Rows are cut under every macro.
 
 Pins
 ----
@@ -121,8 +124,8 @@ ports                              edge     span                            laye
 ================================== ======== =============================== =================
 ``smp_*``                          north    the centre column               Metal2, Metal4
 ``dec_*``                          south    the centre column               Metal2, Metal4
-``clk``, ``rst_n``, ``apb_*``,     west     between the corner stacks,      Metal3, Metal5
-``scan_*``                                  10 um clear of each
+``clk``, ``rst_n``, ``apb_*``,     west     level with the middle band,     Metal3, Metal5
+``scan_*``                                  10 um clear of the stacks
 ``VDD``, ``VSS``                   --       TopMetal1 straps                TopMetal1
 ================================== ======== =============================== =================
 
@@ -135,7 +138,7 @@ Power grid
 ====================== ========== ============ ========= =========================================
 layer                  direction  width (um)   pitch     use
 ====================== ========== ============ ========= =========================================
-Metal1                 horizontal 0.44         3.78      rails along the rows
+Metal1                 horizontal 0.44         3.78 um   rails on the row edges
 Metal5                 horizontal 2.0          20 um     over each memory, across its Metal4 pins
 TopMetal1              vertical   4.0          75.6 um   straps and the block's supply pins
 ====================== ========== ============ ========= =========================================
@@ -150,14 +153,19 @@ Placement
 ---------
 
 The scan flops are swapped in after the pins are placed and before the grid
-is built. Global placement aims at a density of 0.70. Each engine's cells
-start beside their own stack (the engine number is taken from the
-``u_engine`` element of the instance path), and the placer spreads them from
-there. Placement regions are not used, because every region is closed to all
-cells outside it, clock and repair buffers included. After global placement
-the spare cells are added and the scan chains are stitched by location. The
-detailed placement stage then buffers the ports, repairs slew, capacitance
-and fanout from placement wires, and legalizes.
+is built. Global placement is timing driven and aims at a density of 0.70.
+Each engine's cells start beside their own stack (the engine number is taken
+from the ``u_engine`` element of the instance path), and the placer spreads
+them from there. Placement regions are not used, because the placer closes
+every region to all cells outside it, clock and repair buffers included.
+The placer also buffers and resizes for timing, which added 5.0% to the cell
+area of the synthesized netlist. The tie net of the unstitched scan inputs
+is marked do-not-touch during global placement, so that the stitch finds
+every scan pin on it.
+
+After global placement the spare cells are added and the scan chains are
+stitched by location. The detailed placement stage then buffers the ports,
+repairs slew, capacitance and fanout from placement wires, and legalizes.
 
 Timing after placement is reported at the slow corner (1.08 V, 125 C) with
 the functional constraints, ideal clocks, 0.24 ns setup uncertainty on

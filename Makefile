@@ -1,0 +1,121 @@
+include tools/tools.mk
+-include tools/sim.mk
+
+SHELL := bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+FLOW_DIR := build/flow
+FUNC_SDC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["flow"]["sdc"]))')
+
+export FLOW_BUILD := $(FLOW_DIR)
+export FLOW_NETLIST := $(SYNTH_NETLIST)
+export FLOW_SDC := $(FUNC_SDC)
+
+.PHONY: help
+help:
+	@echo "make synth       synthesis"
+	@echo "make floorplan   die, macros, pins, scan flops and power grid"
+	@echo "make place       placement, scan chains, spares, timing and picture"
+	@echo "make picture     the placed picture as doc/layout_placed.png"
+	@echo "make bench       testbench in the simulator"
+	@echo "make ci          the checks that CI runs"
+	@echo "make signoff     the whole sign-off run"
+	@echo "make redo-STAGE  run one stage again, such as redo-pins"
+
+# layout stages, each reading the database of the one before
+STAGES := floorplan macros pins scan power global_place stitch detail_place
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+
+floorplan_inputs := flow/floorplan.tcl $(SYNTH_NETLIST)
+macros_inputs := flow/macros.tcl $(FLOW_DIR)/floorplan.odb
+pins_inputs := flow/pins.tcl $(FLOW_DIR)/macros.odb
+scan_inputs := flow/scan.tcl flow/scan_swap.tcl $(FLOW_DIR)/pins.odb
+power_inputs := flow/power.tcl $(FLOW_DIR)/scan.odb
+global_place_inputs := flow/global_place.tcl $(FLOW_DIR)/power.odb $(FUNC_SDC)
+stitch_inputs := flow/stitch.tcl flow/spares.tcl flow/scan_stitch.tcl $(FLOW_DIR)/global_place.odb
+detail_place_inputs := flow/detail_place.tcl $(FLOW_DIR)/stitch.odb $(FUNC_SDC)
+timing_inputs := flow/timing.tcl $(FLOW_DIR)/detail_place.odb $(FUNC_SDC)
+picture_inputs := scripts/layout_picture.py $(FLOW_DIR)/detail_place.odb
+
+# a step runs again only when the content of one of its inputs changes
+$(FLOW_DIR)/%.hash: $$($$*_inputs) $(FLOW_COMMON) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.hash
+	@echo "layout stage $*"
+	@$(PNR_RUN) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
+
+$(FLOW_DIR)/timing.txt: $(FLOW_DIR)/timing.hash
+	@echo "timing at the slow corner"
+	@$(PNR_RUN) flow/timing.tcl > $(FLOW_DIR)/timing.log 2>&1 || { tail -30 $(FLOW_DIR)/timing.log; exit 1; }
+
+$(FLOW_DIR)/layout_placed.png: $(FLOW_DIR)/picture.hash
+	python3 scripts/layout_picture.py --width 1600 $(FLOW_DIR)/detail_place.def $@
+
+.PHONY: floorplan place picture
+floorplan: $(FLOW_DIR)/power.odb
+	@cat $(FLOW_DIR)/floorplan.txt
+
+place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/timing.txt $(FLOW_DIR)/layout_placed.png
+	@awk '{ total += $$1 } END { printf "layout stages %.0f s\n", total }' $(FLOW_DIR)/*.seconds
+	@cat $(FLOW_DIR)/timing.txt
+
+# sixteen colours keep the committed picture small
+picture: $(FLOW_DIR)/layout_placed.png
+	convert $< -colors 16 doc/layout_placed.png
+
+redo-%:
+	rm -f $(FLOW_DIR)/$*.hash
+	$(MAKE) place
+
+# testbench in the simulator, every run
+.PHONY: bench
+bench: sim-run
+
+# sign-off
+.PHONY: signoff signoff-early
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff-early: $(FLOW_DIR)/detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
+
+# continuous integration: every check runs, and the count closes the output
+CI_CHECKS := design flow early floorplan-check model
+CI_AFTER_FLOW := early floorplan-check
+
+.PHONY: ci $(CI_CHECKS:%=ci-%)
+ci:
+	@passed=0; failed=0; flow=ok; \
+	for check in $(CI_CHECKS); do \
+	  echo "=== $$check"; \
+	  if [ $$flow != ok ] && [[ " $(CI_AFTER_FLOW) " == *" $$check "* ]]; then \
+	    failed=$$((failed + 1)); echo "=== $$check FAILED: not run, the layout flow failed"; continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory ci-$$check; then passed=$$((passed + 1)); echo "=== $$check passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; [ $$check != flow ] || flow=failed; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-flow: place
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
+
+ci-floorplan-check:
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/detail_place.def
+
+ci-model:
+	python3 -m pytest -q tests
+
+.PHONY: FORCE
+FORCE:
