@@ -96,7 +96,7 @@ module mlse_bank_pair (
   assign read_word = read_word_q;
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       bank_read_write_apart: assert (!(read_enable_q && write_enable_q && read_set_q == write_set_q));
     end

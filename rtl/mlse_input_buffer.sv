@@ -254,7 +254,7 @@ module mlse_input_buffer
   assign busy = busy_q;
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       no_pop_of_empty_queue: assert (!pop || count_q[pop_tag] != '0);
       no_pop_while_reading: assert (!pop || !read_second_q);

@@ -251,7 +251,7 @@ module mlse_scheduler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       sample_only_when_popped: assert (!sample_valid || sample_pending_q);
       sample_before_cycle_26: assert (cycle_q != 8'd25 || !sample_pending_q);
