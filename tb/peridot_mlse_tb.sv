@@ -510,7 +510,7 @@ module peridot_mlse_tb;
       fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
   endtask
 
-  // every register in address order: rw ones against the shadow, the rest at reset
+  // every register in address order, RW ones against the shadow and the rest at reset
   task automatic check_registers(input bit from_reset, input string what);
     logic [31:0] expected;
     for (int index = 0; index < 12; index++) begin
@@ -938,7 +938,7 @@ module peridot_mlse_tb;
     end
   endtask
 
-  // STATUS.SEQUENCE_ERROR after the case: writing 0 leaves it, writing 1 clears it
+  // writing 0 leaves SEQUENCE_ERROR set and writing 1 clears it
   task automatic check_sequence_status();
     logic [31:0] dropped;
     logic [31:0] open_bits;
@@ -967,14 +967,14 @@ module peridot_mlse_tb;
   endtask
 
   task automatic test_cases();
-    string names [2];
-    int    count;
-    int    mode;
-    int    sink;
-    int    bursts;
-    int    sparse;
-    real   nominal;
-    real   rate;
+    string       names [2];
+    int          count;
+    int          mode;
+    int          sink;
+    int          bursts;
+    int          sparse;
+    real         nominal;
+    real         rate;
     logic [31:0] id;
 
     names[0] = test_name;
@@ -1051,7 +1051,7 @@ module peridot_mlse_tb;
     end
   endtask
 
-  // core reset, first long in a write, then short in a read; each abandons a case and decodes the next
+  // two core resets, a long one in a write and a short one in a read, each dropping a case for the next
   task automatic test_core_reset();
     string       abandoned [2];
     string       following [2];
@@ -1142,7 +1142,7 @@ module peridot_mlse_tb;
   endtask
 
   // short core resets swept over a write, which may land only if the reset came before its request
-  // was raised: a write answered with PSLVERR may still have been performed, as in AMBA APB
+  // was raised, and then perhaps even with PSLVERR, as AMBA APB allows
   task automatic sweep_core_reset_pulses();
     logic [31:0] data;
     bit          error;
@@ -1443,7 +1443,7 @@ module peridot_mlse_tb;
     end
   endtask
 
-  // events at many cycles around a clearing write: the bit ends set unless the event came first
+  // events at many cycles around a clearing write, which leaves the bit set unless the event came first
   task automatic sweep_clearing_write(inout int drops);
     bit          result [SWEEP_LAST - SWEEP_FIRST + 1];
     int          lead;
