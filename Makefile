@@ -13,6 +13,7 @@ FUNC_SDC := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
+export FLOW_THREADS := $(TOOL_THREADS)
 
 .PHONY: help
 help:
@@ -20,13 +21,17 @@ help:
 	@echo "make floorplan   die, macros, pins, scan flops and power grid"
 	@echo "make place       placement, scan chains, spares, timing and picture"
 	@echo "make picture     the placed picture as doc/layout_placed.png"
+	@echo "make route       clock tree, routing, ECO, fill, final database and GDS"
+	@echo "make route-picture  the routed picture as doc/layout_routed.png"
+	@echo "make clock-report   skew and insertion delay at the port registers"
+	@echo "make scan-sim    scan shift through every chain of the final netlist"
 	@echo "make bench       testbench in the simulator"
 	@echo "make ci          the checks that CI runs"
 	@echo "make signoff     the whole sign-off run"
 	@echo "make redo-STAGE  run one stage again, such as redo-pins"
 
 # layout stages, each reading the database of the one before
-STAGES := floorplan macros pins scan power global_place stitch detail_place
+STAGES := floorplan macros pins scan power global_place stitch detail_place cts global_route detail_route eco_timing
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 floorplan_inputs := flow/floorplan.tcl $(SYNTH_NETLIST)
@@ -39,6 +44,15 @@ stitch_inputs := flow/stitch.tcl flow/spares.tcl flow/scan_stitch.tcl $(FLOW_DIR
 detail_place_inputs := flow/detail_place.tcl $(FLOW_DIR)/stitch.odb $(FUNC_SDC)
 timing_inputs := flow/timing.tcl $(FLOW_DIR)/detail_place.odb $(FUNC_SDC)
 picture_inputs := scripts/layout_picture.py $(FLOW_DIR)/detail_place.odb
+
+# stages from the clock tree on time both corners
+cts_inputs := flow/cts.tcl flow/route_common.tcl $(FLOW_DIR)/detail_place.odb $(FUNC_SDC)
+global_route_inputs := flow/global_route.tcl flow/route_common.tcl $(FLOW_DIR)/cts.odb $(FUNC_SDC)
+detail_route_inputs := flow/detail_route.tcl flow/route_common.tcl $(FLOW_DIR)/global_route.odb $(FUNC_SDC)
+eco_timing_inputs := flow/eco_timing.tcl flow/route_common.tcl $(FLOW_DIR)/detail_route.odb $(FUNC_SDC)
+finish_inputs := flow/finish.tcl flow/route_common.tcl $(FLOW_DIR)/eco_timing.odb $(FUNC_SDC)
+gds_inputs := flow/gds.py $(FLOW_DIR)/final.def
+route_picture_inputs := scripts/layout_picture.py $(FLOW_DIR)/final.def
 
 # a step runs again only when the content of one of its inputs changes
 $(FLOW_DIR)/%.hash: $$($$*_inputs) $(FLOW_COMMON) FORCE
@@ -57,6 +71,20 @@ $(FLOW_DIR)/timing.txt: $(FLOW_DIR)/timing.hash
 $(FLOW_DIR)/layout_placed.png: $(FLOW_DIR)/picture.hash
 	python3 scripts/layout_picture.py --width 1600 $(FLOW_DIR)/detail_place.def $@
 
+# the finish stage writes the final database, DEF and netlist that sign-off reads
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
+	@echo "layout stage finish"
+	@$(PNR_RUN) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || { tail -30 $(FLOW_DIR)/finish.log; exit 1; }
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash
+	@echo "gds stream and merge"
+	@python3 flow/gds.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -30 $(FLOW_DIR)/gds.log; exit 1; }
+
+$(FLOW_DIR)/layout_routed.png: $(FLOW_DIR)/route_picture.hash
+	python3 scripts/layout_picture.py --width 1600 $(FLOW_DIR)/final.def $@
+
 .PHONY: floorplan place picture
 floorplan: $(FLOW_DIR)/power.odb
 	@cat $(FLOW_DIR)/floorplan.txt
@@ -68,6 +96,21 @@ place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/timing.txt $(FLOW_DIR)/layout_pl
 # sixteen colours keep the committed picture small
 picture: $(FLOW_DIR)/layout_placed.png
 	convert $< -colors 16 doc/layout_placed.png
+
+.PHONY: route route-picture clock-report scan-sim
+route: $(FLOW_DIR)/final.gds
+	@awk '{ total += $$1 } END { printf "layout stages %.0f s\n", total }' $(FLOW_DIR)/*.seconds
+	@cat $(FLOW_DIR)/final.txt
+
+route-picture: $(FLOW_DIR)/layout_routed.png
+	convert $< -colors 16 doc/layout_routed.png
+
+clock-report: $(FLOW_DIR)/final.odb
+	$(PNR_RUN) scripts/clock_report.tcl | tee $(FLOW_DIR)/clock_report.log | grep -v '^\[\|^read\|^generated'
+
+scan-sim: $(FLOW_DIR)/final.v
+	python3 scripts/scan_shift_sim/run.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains_final.txt \
+		--build build/scan_shift_sim
 
 redo-%:
 	rm -f $(FLOW_DIR)/$*.hash

@@ -185,15 +185,17 @@ Core reset alone
 Every register returns to its reset value, every queue, burst, path metric,
 traceback and output beat is discarded, ``smp_ready`` and ``dec_valid`` are
 low from the assertion until the release has passed the synchronizer, and
-no sample is accepted or beat offered meanwhile. The ``clk`` side holds a
+no sample is accepted or beat offered meanwhile. ``smp_ready`` rises at the
+third rising edge of ``clk`` after ``rst_n`` rises, or later, never
+earlier. The ``clk`` side holds a
 restart flag from reset until it has seen the request low through its whole
 synchronizer; the flag is the "core in reset" level sent to the bridge, and
 while it is set the ``clk`` side performs no access. The flag clears after
 16 consecutive low samples of the synchronized request, which covers the
 bridge's own synchronizer delay for any ``apb_pclk`` faster than about
 27 MHz.
-While the bridge sees it, every access completes at once with PSLVERR, and a
-pending access completes with PSLVERR. A write that the reset interrupts may
+While the bridge sees it, every access completes at once with PSLVERR and
+read data 0, and a pending access completes with PSLVERR. A write that the reset interrupts may
 have been performed before the reset, which then clears it; if its
 acknowledge had already been raised, the access completes without error.
 No access is replayed after the release. A refused access takes one wait
