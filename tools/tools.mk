@@ -1,0 +1,69 @@
+# synthesis, layout and equivalence tools, described in tools/README.rst
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+EQUIV ?= eqcheck
+TOOL_THREADS ?= 4
+
+TOP ?= peridot_mlse
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC ?= constraints/peridot_mlse_func.sdc constraints/peridot_mlse_crossings.sdc
+
+# synthesis
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) "$(SYNTH_SDC)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/units.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# layout: stage scripts run as $(PNR_RUN) flow/STAGE.tcl
+PNR_RUN = $(PNR) -exit -threads $(TOOL_THREADS)
+
+comma := ,
+space := $(subst x, ,x)
+
+# equivalence of the synthesized netlist with the rtl, in a real folder with the inputs one level below.
+# An x, an undriven net or a parallel case in the rtl lets the netlist take any value there.
+EQUIV_DIR = $(realpath build)/synth/equiv
+
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) --all-boxes $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.found $(RTL_FILES) \
+		> $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: $(TOP)" \
+		"verilog_design2_top: $(TOP)" \
+		"liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(SLOW_LIBS)))']" \
+		"mode: replace" \
+		"golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.found && echo dont_care || echo free)" \
+		"coarse_cells: true" \
+		"clock: [clk, apb_pclk]" \
+		"reset: {rst_n: 0, apb_presetn: 0}" \
+		"reset_cycles: 4" \
+		"control_rule: off" \
+		"hints: ['in/stages']" \
+		"threads: $(TOOL_THREADS)" \
+		"budget_wall_s: 3600" \
+		"report_json: report.json" \
+		"log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
