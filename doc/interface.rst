@@ -163,7 +163,8 @@ Requests that meet
 APB access
 ----------
 
-The APB slave follows AMBA APB with wait states. An access is performed in
+The APB slave follows AMBA APB with wait states. ``apb_prdata`` changes
+only in the cycle that completes an access and holds its value otherwise. An access is performed in
 the ``clk`` domain through a four-phase handshake: the bridge raises a
 request level, the ``clk`` side performs the access once and raises an
 acknowledge level with the read data held, the bridge completes the access

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import cmath
 import os
 import random
 import sys
@@ -20,16 +21,29 @@ CHANNEL_D = (0.95j, 0.5 + 0.2j, -0.25, 0.15 - 0.1j, -0.1j, 0.06, 0.03 + 0.02j, -
 CHANNEL_E = (1.1, -0.4j, 0.2 + 0.1j, 0.0, 0.0, 0.0, 0.0, 0.0)
 CHANNELS = (MULTIPATH, CHANNEL_B, CHANNEL_C, CHANNEL_D)
 
+# Main taps above 4 fit the sample range only with the diagonal symbols. With CHANNEL_F the error
+# of the survivor of symbol 0 passes -8 after the main tap's term and is back inside the 18-bit
+# range once the second tap's term is taken off. CHANNEL_G leaves the range for good.
+CHANNEL_F = (4.35, cmath.rect(0.88, cmath.pi / 4), 0.0, 0.0, 0.0, 0.0, 0.0, 0.0)
+CHANNEL_G = (5.6, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0)
+DIAGONAL = (1, 3, 5, 7)
+
+# cases whose bursts are meant to clamp
+SATURATING = ("sequence",)
+
 README = "README.rst"
 
 
 class Burst:
-    def __init__(self, tag, length, channel, snr_db, seed, preamble=0):
+    def __init__(self, tag, length, channel, snr_db, seed, preamble=0, alphabet=None):
         self.tag = tag
         self.channel = channel
         self.snr_db = snr_db
         self.random = random.Random(seed)
-        self.symbols = [self.random.randrange(8) for _ in range(length)]
+        if alphabet is None:
+            self.symbols = [self.random.randrange(8) for _ in range(length)]
+        else:
+            self.symbols = [self.random.choice(alphabet) for _ in range(length)]
         self.known = {n: self.symbols[n] for n in range(min(preamble, length))}
         self.port = [self.quantize(n, self.received(n)) for n in range(length)]
 
@@ -104,9 +118,13 @@ def case_workload():
 
 
 def case_multipath():
-    bursts = [Burst(0, 100, MULTIPATH, None, 200, 32)]
-    return registers(6, preambles=(32, 0, 0, 0)), bursts[0].words(), bursts, \
-        "noiseless multipath burst, preamble of 32, every decision correct"
+    # the blind burst on tag 2 decides differently with g one LSB low
+    bursts = [Burst(0, 100, MULTIPATH, None, 200, 32), Burst(1, 40, CHANNEL_F, None, 5, 8, DIAGONAL),
+              Burst(2, 23, CHANNEL_E, 15, 1735)]
+    words = interleave([burst.words() for burst in bursts])
+    return registers(6, preambles=(32, 8, 0, 0)), words, bursts, \
+        "noiseless multipath burst with a preamble of 32, every decision correct, then a main tap of 4.35 " \
+        "on tag 1 and a blind 15 dB burst on tag 2"
 
 
 def case_noisy():
@@ -179,8 +197,13 @@ def case_sequence():
     words.insert(60, random_word(generator, 1, start=True, end=True))
     words.append(random_word(generator, 0))
     words.insert(90, bursts[2].words()[0])
+
+    # a second burst on tag 3 whose errors clamp and set DATA_SATURATED
+    bursts.append(Burst(3, 4, CHANNEL_G, None, 1004, 1, DIAGONAL))
+    words += bursts[3].words()
     return registers(15, preambles=(16, 0, 0, 1)), words, bursts, \
-        "five samples that break the burst rules among three bursts, tag 1 blind, LAMBDA 15 (acts as 10)"
+        "five samples that break the burst rules among four bursts, tag 1 blind, tag 3 clamps, " \
+        "LAMBDA 15 (acts as 10)"
 
 
 CASES = {
@@ -204,8 +227,8 @@ def build_case(name):
         stream.write(address, data)
     for word in words:
         stream.accept(word)
-    if stream.data_saturated:
-        raise ValueError(f"case {name} saturates")
+    if stream.data_saturated != (name in SATURATING):
+        raise ValueError(f"case {name} {'does not saturate' if name in SATURATING else 'saturates'}")
     if any(burst is not None for burst in stream.open):
         raise ValueError(f"case {name} leaves a burst open")
     beats = stream.beats_by_tag()
@@ -291,6 +314,12 @@ LAMBDA 3, where a tracker without the stable P update fails within 100
 symbols. The bursts of ``one_burst``, ``two_bursts`` and ``backpressure``
 are long enough to fill the input queues (and, in ``backpressure``, the
 winner memory), which the rate and stall checks of the bench need.
+
+The main taps of 4.35 in ``multipath`` and 5.6 in ``sequence`` drive the
+error of a wrong survivor towards the 18-bit limit. In ``multipath`` only
+the partial sums of the e operation cross it, so STATUS.DATA_SATURATED
+must stay clear, while in ``sequence`` the error itself is clamped and
+sets it.
 
 {chr(10).join(table)}
 """

@@ -274,6 +274,13 @@ module peridot_mlse_tb;
     return int'($floor(time_ns / clk_period - 0.5)) + 1;
   endfunction
 
+  // time of the first rising edge of apb_pclk strictly after a time
+  function automatic real apb_edge_after(input real time_ns);
+    real count;
+    count = $floor((time_ns - apb_offset) / apb_period - 0.5) + 1.0;
+    return apb_offset + (count + 0.5) * apb_period;
+  endfunction
+
   // core cycle, driven at the falling edge
   always @(negedge clk) begin
     cycle = clk_edge_after(now_ns());
@@ -584,6 +591,8 @@ module peridot_mlse_tb;
           fail($sformatf("ID reads %h after reset", data));
         return;
       end
+      if (data !== 32'd0)
+        fail($sformatf("read of ID refused with read data %h", data));
     end
     fail("every access still answers PSLVERR 32 accesses after the core reset");
   endtask
@@ -938,29 +947,36 @@ module peridot_mlse_tb;
     end
   endtask
 
-  // writing 0 leaves SEQUENCE_ERROR set and writing 1 clears it
+  // writing 0 leaves a sticky bit set and writing 1 clears it, each bit on its own
   task automatic check_sequence_status();
     logic [31:0] dropped;
     logic [31:0] open_bits;
     logic [31:0] status;
-    if (case_dropped == 0 || case_status[0] != 1'b1)
-      fail("case sequence holds no sequence error");
+    logic [31:0] written [4];
+    logic [1:0]  events;
+    if (case_dropped == 0 || case_status != 2'b11)
+      fail($sformatf("case sequence gives STATUS events %b, both are needed", case_status));
     open_bits = 32'(open_mask(open_model)) << 8;
     apb_read(ADDR_COUNT_DROPPED, dropped);
-    for (int step = 0; step < 4; step++) begin
-      case (step)
-        0: apb_write(ADDR_STATUS, 32'h0000_0000);
-        1: apb_write(ADDR_STATUS, 32'hFFFF_FFFE);
-        2: apb_write(ADDR_STATUS, 32'h0000_0001);
-        default: begin
-          inject_soon(sequence_error_sample());
-          dropped = dropped + 1;
-          repeat (40) @(negedge clk);
-        end
-      endcase
+    written[0] = 32'h0000_0000;
+    written[1] = 32'hFFFF_FFFC;
+    written[2] = 32'h0000_0001;
+    written[3] = 32'h0000_0002;
+    events = case_status;
+    for (int step = 0; step < 5; step++) begin
+      if (step < 4) begin
+        apb_write(ADDR_STATUS, written[step]);
+        events = events & ~written[step][1:0];
+      end else begin
+        inject_soon(sequence_error_sample());
+        dropped = dropped + 1;
+        events = 2'b01;
+        repeat (40) @(negedge clk);
+      end
       apb_read(ADDR_STATUS, status);
-      if (status !== (open_bits | (step == 0 ? 32'(case_status) : step == 1 || step == 3 ? 32'd1 : 32'd0)))
-        fail($sformatf("STATUS reads %h in step %0d of the sequence error checks", status, step));
+      if (status !== (open_bits | 32'(events)))
+        fail($sformatf("STATUS reads %h in step %0d of the sticky event checks, expected %h",
+                       status, step, open_bits | 32'(events)));
       check_register(ADDR_COUNT_DROPPED, dropped, "COUNT_DROPPED with STATUS writes");
     end
     apb_write(ADDR_STATUS, 32'h0000_0001);
@@ -1085,6 +1101,8 @@ module peridot_mlse_tb;
                        data, error, aborted, waits);
           if (aborted)
             fail("access aborted by the core reset");
+          if (error && data !== 32'd0)
+            fail($sformatf("access cut by the core reset answered PSLVERR with read data %h", data));
           if (short_pulse && !error && (data < symbols_before || data == 32'd0))
             fail($sformatf("read across the core reset answered OKAY with COUNT_SYMBOLS %0d, %0d before it",
                            data, symbols_before));
@@ -1112,9 +1130,9 @@ module peridot_mlse_tb;
         for (int access = 0; access < 2; access++) begin
           apb_transfer(access == 1, access == 1 ? ADDR_CONTROL : ADDR_ID, 32'h0000_0001,
                        data, error, aborted, waits);
-          if (!error || aborted || waits != 1)
-            fail($sformatf("access %0d during core reset: error %b, aborted %b, %0d wait states",
-                           access, error, aborted, waits));
+          if (!error || aborted || waits != 1 || data !== 32'd0)
+            fail($sformatf("access %0d during core reset: error %b, aborted %b, %0d wait states, read data %h",
+                           access, error, aborted, waits, data));
         end
         repeat (10 + random_below(test_random, 20))
           @(negedge clk);
@@ -1139,6 +1157,7 @@ module peridot_mlse_tb;
       finish_case();
     end
     sweep_core_reset_pulses();
+    probe_core_release();
   endtask
 
   // short core resets swept over a write, which may land only if the reset came before its request
@@ -1156,6 +1175,8 @@ module peridot_mlse_tb;
           apb_transfer(1'b1, ADDR_LAMBDA, 32'h0000_000B, data, error, aborted, waits);
           if (aborted)
             fail("write aborted by a core reset pulse");
+          if (error && data !== 32'd0)
+            fail($sformatf("write refused by a core reset pulse with read data %h", data));
         end
         begin
           @(negedge apb_pclk);
@@ -1173,6 +1194,54 @@ module peridot_mlse_tb;
       if (data !== LAMBDA_RESET)
         apb_write(ADDR_LAMBDA, LAMBDA_RESET);
     end
+  endtask
+
+  // The restart flag clears at the 18th rising clk edge after rst_n rises (two synchronizer
+  // stages and 16 low samples of the request), and the bridge sees that two apb_pclk edges later.
+  // An access phase that starts at the second apb_pclk edge after the flag cleared is refused, one
+  // at the third is performed. An apb_pclk edge is placed in the clk cycle before the 18th edge,
+  // where a release one cycle early would show.
+  task automatic probe_core_release();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    int          first_edge;
+    int          limit;
+    real         clear_ns;
+    real         decision_ns;
+    real         setup_ns;
+    bit          late;
+
+    for (int round = 0; round < 4; round++) begin
+      late = round >= 2;
+      @(negedge clk);
+      core_reset_assert();
+      first_edge = cycle + 3 + random_below(test_random, 8);
+      limit = first_edge + 400;
+      forever begin
+        clear_ns = (first_edge + 17.5) * clk_period;
+        if (apb_edge_after(clear_ns - clk_period + 1.0) < clear_ns - 1.0)
+          break;
+        first_edge = first_edge + 1;
+        if (first_edge > limit)
+          fail("no usable phase between the clocks for the release probe");
+      end
+      #(((first_edge + 0.4 - 0.01 * random_below(test_random, 80)) * clk_period - now_ns()) * 1ns);
+      rst_n = 1'b1;
+
+      decision_ns = apb_edge_after(clear_ns) + (late ? 2.0 : 1.0) * apb_period;
+      setup_ns = decision_ns - 1.5 * apb_period;
+      #((setup_ns - 0.5 * apb_period - now_ns()) * 1ns);
+      apb_transfer(1'b0, ADDR_LAMBDA, '0, data, error, aborted, waits);
+      if (apb_setup_ns < setup_ns - 0.01 || apb_setup_ns > setup_ns + 0.01)
+        fail($sformatf("release probe set up at %0.3f ns, planned %0.3f ns", apb_setup_ns, setup_ns));
+      if (aborted || (late ? (error || data !== LAMBDA_RESET) : (!error || data !== 32'd0 || waits != 1)))
+        fail($sformatf("access at apb_pclk edge %0d after the restart flag can clear: error %b, aborted %b, read data %h, %0d wait states",
+                       late ? 3 : 2, error, aborted, data, waits));
+      wait_core_ready();
+    end
+    $display("release probes: refused at the second apb_pclk edge after the restart flag, performed at the third");
   endtask
 
   // apb reset in a write, in a read and as a short pulse, while a case runs

@@ -9,7 +9,9 @@ module peridot_mlse_tb_apb_check (
   input logic        apb_pslverr
 );
 
-  bit armed;
+  bit          armed;
+  bit          prdata_known;
+  logic [31:0] last_prdata;
 
   function automatic void fail(input string message);
     $display("BENCH FAIL %s at %0.3f ns", message, $realtime / 1ns);
@@ -17,8 +19,10 @@ module peridot_mlse_tb_apb_check (
     $finish;
   endfunction
 
-  always @(negedge apb_presetn)
+  always @(negedge apb_presetn) begin
     armed = 1'b1;
+    prdata_known = 1'b0;
+  end
 
   always @(negedge apb_pclk) begin
     #(10ps);
@@ -27,6 +31,13 @@ module peridot_mlse_tb_apb_check (
         fail($sformatf("control output unknown: apb_pready=%b apb_pslverr=%b", apb_pready, apb_pslverr));
       if (apb_psel && apb_penable && apb_pready && !apb_pwrite && $isunknown(apb_prdata))
         fail($sformatf("read completes with unknown data %h", apb_prdata));
+
+      // the bridge takes the clk side's response only behind its synchronized acknowledge, so the
+      // read data may change only in the edge that completes an access
+      if (prdata_known && apb_prdata !== last_prdata && apb_pready !== 1'b1)
+        fail($sformatf("apb_prdata changed from %h to %h with no access completing", last_prdata, apb_prdata));
+      last_prdata = apb_prdata;
+      prdata_known = apb_presetn === 1'b1;
     end
   end
 

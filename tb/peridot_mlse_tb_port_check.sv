@@ -23,6 +23,7 @@ module peridot_mlse_tb_port_check (
   // asynchronous assertion
   always @(negedge rst_n) begin
     armed = 1'b1;
+    release_edges = 0;
     beat_held = 1'b0;
     sample_taken = 1'b0;
     #(10ps);
@@ -44,9 +45,11 @@ module peridot_mlse_tb_port_check (
       if ($isunknown(smp_ready) || $isunknown(dec_valid))
         fail($sformatf("control output unknown: smp_ready=%b dec_valid=%b", smp_ready, dec_valid));
 
-      if (!rst_n || release_edges < 2) begin
+      // both may rise at the third rising edge of clk after the release at the earliest
+      if (!rst_n || release_edges < 3) begin
         if (smp_ready || dec_valid)
-          fail($sformatf("smp_ready=%b dec_valid=%b during core reset", smp_ready, dec_valid));
+          fail($sformatf("smp_ready=%b dec_valid=%b during core reset or %0d edges after it",
+                         smp_ready, dec_valid, release_edges));
         beat_held = 1'b0;
         sample_taken = 1'b0;
       end else begin

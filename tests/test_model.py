@@ -104,7 +104,7 @@ def test_multipath_noiseless_decodes_and_taps_converge():
     case = make_cases.build_case("multipath")
     burst = case["bursts"][0]
     beats, equalizer = model.equalize_burst(burst.samples(), 6, model.RESET_DELTA, 32)
-    assert beats == case["beats"]
+    assert beats == [word for word in case["beats"] if model.unpack_beat(word)["tag"] == 0]
     decisions = model.decisions_by_tag(beats)[0]
     assert decisions == burst.symbols
     assert tap_error(equalizer.taps[equalizer.best], make_cases.MULTIPATH) < 0.005
@@ -132,6 +132,38 @@ def test_clamp_sets_data_saturated():
     assert stream.data_saturated and stream.status() == 2
     stream = run_stream(make_cases.registers(3, model.RESET_DELTA, (4, 0, 0, 0)), burst.words())
     assert not stream.data_saturated and stream.status() == 0
+
+
+def test_only_the_complete_error_is_clamped(monkeypatch):
+    limit = 1 << (model.ERROR_BITS - 1)
+    original = model.e_operation
+    beyond = []
+
+    def e_operation(r, h, x):
+        total_re = r[0] << 1
+        total_im = r[1] << 1
+        for k in range(model.TAPS - 1):
+            term_re, term_im = model.cmac_term(h[k], x[k], model.SHIFT_TAIL, conj_a=True)
+            total_re -= term_re
+            total_im -= term_im
+            if x[0] == model.SYMBOLS[0] and not (-limit <= total_re < limit and -limit <= total_im < limit):
+                beyond.append(k)
+        return original(r, h, x)
+
+    monkeypatch.setattr(model, "e_operation", e_operation)
+    case = make_cases.build_case("multipath")
+    decisions = model.decisions_by_tag(case["beats"])
+    assert beyond and case["expect"][5] == 0
+    assert decisions[1] == case["bursts"][1].symbols
+
+
+def test_multipath_blind_burst_depends_on_last_bit_of_g(monkeypatch):
+    case = make_cases.build_case("multipath")
+    original = model.reciprocal
+    monkeypatch.setattr(model, "reciprocal", lambda d: (original(d)[0] - 1, original(d)[1]))
+    other = run_stream(case["writes"], case["words"])
+    assert model.decisions_by_tag(other.beats)[2] != model.decisions_by_tag(case["beats"])[2]
+    assert model.decisions_by_tag(other.beats)[:2] == model.decisions_by_tag(case["beats"])[:2]
 
 
 def test_fixed_point_agrees_with_float_reference():
@@ -244,10 +276,12 @@ def test_sequence_errors_are_dropped_and_counted():
     kept = sequence_filter(case["words"])
     assert stream.count_dropped == len(case["words"]) - len(kept) == 5
     assert stream.count_symbols == len(kept)
-    assert stream.status() == 1
+    assert stream.status() == 3
     clean = run_stream(case["writes"], kept)
-    assert clean.count_dropped == 0 and clean.status() == 0
+    assert clean.count_dropped == 0 and clean.status() == 2
     assert clean.beats == stream.beats
+    unclamped = run_stream(case["writes"], kept[:-len(case["bursts"][3].words())])
+    assert unclamped.status() == 0
 
     stream = run_stream(make_cases.registers(), [])
     assert stream.accept(model.pack_sample(0, 0, 2, end=True)) == []
