@@ -28,7 +28,7 @@ help:
 	@echo "make bench       testbench in the simulator"
 	@echo "make ci          the checks that CI runs"
 	@echo "make signoff     the whole sign-off run"
-	@echo "make redo-STAGE  run one stage again, such as redo-pins"
+	@echo "make redo-STAGE  run one stage again, such as redo-pins or redo-cts"
 
 # layout stages, each reading the database of the one before
 STAGES := floorplan macros pins scan power global_place stitch detail_place cts global_route detail_route eco_timing
@@ -46,12 +46,14 @@ timing_inputs := flow/timing.tcl $(FLOW_DIR)/detail_place.odb $(FUNC_SDC)
 picture_inputs := scripts/layout_picture.py $(FLOW_DIR)/detail_place.odb
 
 # stages from the clock tree on time both corners
-cts_inputs := flow/cts.tcl flow/route_common.tcl $(FLOW_DIR)/detail_place.odb $(FUNC_SDC)
-global_route_inputs := flow/global_route.tcl flow/route_common.tcl $(FLOW_DIR)/cts.odb $(FUNC_SDC)
-detail_route_inputs := flow/detail_route.tcl flow/route_common.tcl $(FLOW_DIR)/global_route.odb $(FUNC_SDC)
-eco_timing_inputs := flow/eco_timing.tcl flow/route_common.tcl $(FLOW_DIR)/detail_route.odb $(FUNC_SDC)
-finish_inputs := flow/finish.tcl flow/route_common.tcl $(FLOW_DIR)/eco_timing.odb $(FUNC_SDC)
-gds_inputs := flow/gds.py $(FLOW_DIR)/final.def
+ROUTE_STAGES := cts global_route detail_route eco_timing finish gds
+ROUTE_COMMON := flow/route_common.tcl $(wildcard tools/layout_hooks.tcl)
+cts_inputs := flow/cts.tcl $(ROUTE_COMMON) $(FLOW_DIR)/detail_place.odb $(FUNC_SDC)
+global_route_inputs := flow/global_route.tcl $(ROUTE_COMMON) $(FLOW_DIR)/cts.odb $(FUNC_SDC)
+detail_route_inputs := flow/detail_route.tcl $(ROUTE_COMMON) $(FLOW_DIR)/global_route.odb $(FUNC_SDC)
+eco_timing_inputs := flow/eco_timing.tcl $(ROUTE_COMMON) $(FLOW_DIR)/detail_route.odb $(FUNC_SDC)
+finish_inputs := flow/finish.tcl $(ROUTE_COMMON) $(FLOW_DIR)/eco_timing.odb $(FUNC_SDC)
+gds_inputs := flow/gds.py design.json $(FLOW_DIR)/final.def
 route_picture_inputs := scripts/layout_picture.py $(FLOW_DIR)/final.def
 
 # a step runs again only when the content of one of its inputs changes
@@ -109,12 +111,12 @@ clock-report: $(FLOW_DIR)/final.odb
 	$(PNR_RUN) scripts/clock_report.tcl | tee $(FLOW_DIR)/clock_report.log | grep -v '^\[\|^read\|^generated'
 
 scan-sim: $(FLOW_DIR)/final.v
-	python3 scripts/scan_shift_sim/run.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains_final.txt \
-		--build build/scan_shift_sim
+	python3 scripts/scan_shift_sim/run.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt \
+		--build $(FLOW_DIR)/scan_shift
 
 redo-%:
 	rm -f $(FLOW_DIR)/$*.hash
-	$(MAKE) place
+	$(MAKE) $(if $(filter $*,$(ROUTE_STAGES)),route,place)
 
 # testbench in the simulator, every run
 .PHONY: bench
@@ -159,6 +161,25 @@ ci-floorplan-check:
 
 ci-model:
 	python3 -m pytest -q tests
+
+# hand-off views of the routed block, one session a corner
+HANDOFF_CORNERS := slow typ fast
+.PHONY: handoff
+handoff: $(FLOW_DIR)/final.gds
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "hand-off views, $$corner corner"; \
+	  HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(FLOW_DIR)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	@ls $(FLOW_DIR)/handoff
+
+# generated from the routed layout and committed: power feed points for sign-off, pin order
+.PHONY: feed-points pin-order
+feed-points: $(FLOW_DIR)/final.def
+	python3 scripts/feed_points.py $(FLOW_DIR)/final.def signoff/$(TOP).power.toml
+
+pin-order: $(FLOW_DIR)/final.def
+	python3 scripts/pin_order.py $(FLOW_DIR)/final.def doc/pin_order.csv
 
 .PHONY: FORCE
 FORCE:

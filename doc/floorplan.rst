@@ -62,8 +62,10 @@ Each survivor's bank pair is a stack of its two 256x48 memories (596.48 x
 118.78 um) facing each other across a 30 um channel. All signal pins of the
 memory lie on one long edge, so the two memories are turned to put that edge
 on the channel, and the channel holds the pair's command and capture
-registers next to the pins. A stack is 596.48 x 267.56 um and the channel
-holds seven whole rows (26.46 um).
+registers next to the pins. A stack is 596.48 x 267.56 um. Rows are cut
+within 2 um of every memory edge, because a row that ends closer leaves its
+n-well within the n-well spacing (NW.b1) of the memory's own, so the channel
+holds six whole rows (22.68 um).
 
 ======== ======= ========================== ==========================
 survivor edge    ``u_bank_a`` (outer)       ``u_bank_b`` (inner)

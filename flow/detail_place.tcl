@@ -8,7 +8,7 @@ set_dont_use $dont_use
 # port buffers and electrical repair from placement wires
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design {*}$repair_design_options
 
 detailed_placement
 optimize_mirroring

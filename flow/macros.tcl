@@ -107,7 +107,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-cut_rows
+# a row that ends within 2 um of a memory edge leaves its n-well too close to the memory's own (NW.b1)
+cut_rows -halo_width_y 2.0
 
 set report [open [file join $build_dir macros.txt] w]
 puts $report [format "centre column  %9.2f to %9.2f um" $column_x0 $column_x1]

@@ -61,3 +61,8 @@ set spare_reach 150.0
 set setup_uncertainty 0.24
 set derate_early 0.95
 set derate_late 1.05
+
+# design repair: reset and scan enable trees run long, and sign-off's extraction reads their
+# wires up to 12% heavier than the flow's, so long wires are cut and slew and load keep a margin;
+# scan_en sits under case analysis in function mode, which otherwise leaves its net unbuffered
+set repair_design_options {-max_wire_length 400 -slew_margin 20 -cap_margin 20 -case_ports}

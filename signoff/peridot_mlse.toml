@@ -1,10 +1,13 @@
-include = "signoff/peridot_mlse.limits.toml"
+include = ["signoff/peridot_mlse.limits.toml", "signoff/peridot_mlse.power.toml"]
 design = "design.json"
+
+[vars]
+layout = "build/flow"
 
 [files]
 synth = "build/synth/peridot_mlse.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

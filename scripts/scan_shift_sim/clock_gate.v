@@ -1,0 +1,14 @@
+// liberty gives the clock gate as a state table, which read_liberty leaves out
+module sg13g2_slgcp_1 (CLK, GATE, SCE, GCLK);
+  input CLK;
+  input GATE;
+  input SCE;
+  output GCLK;
+  reg enable;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable <= GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
