@@ -67,3 +67,39 @@ equiv: $(SYNTH_NETLIST)
 		"report_json: report.json" \
 		"log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
+
+# equivalence of the layout's last netlist with the rtl, in function mode: scan_en and scan_mode
+# held at 0, and the scan outputs, which the rtl ties low, taken off both designs
+LAYOUT_NETLIST ?= build/flow/final.v
+EQUIV_LAYOUT_DIR = $(realpath build)/equiv_layout
+
+.PHONY: equiv-layout
+equiv-layout: $(LAYOUT_NETLIST)
+	rm -rf $(EQUIV_LAYOUT_DIR)
+	mkdir -p $(EQUIV_LAYOUT_DIR)/in
+	$(SYNTH) ref --top $(TOP) --all-boxes --remove-port scan_out $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_LAYOUT_DIR)/in/ref.v \
+		--findings $(EQUIV_LAYOUT_DIR)/in/ref.found $(RTL_FILES) > $(EQUIV_LAYOUT_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_LAYOUT_DIR)/ref.log; exit 1; }
+	python3 -c 'import re,sys; s=open(sys.argv[1]).read(); s=re.sub(r"^\s*scan_out,\n", "", s, count=1, flags=re.M); s=s.replace("output [7:0] scan_out;", "wire [7:0] scan_out;", 1); open(sys.argv[2], "w").write(s)' \
+		$(LAYOUT_NETLIST) $(EQUIV_LAYOUT_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_LAYOUT_DIR)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: $(TOP)" \
+		"verilog_design2_top: $(TOP)" \
+		"liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(SLOW_LIBS)))']" \
+		"mode: replace" \
+		"golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_LAYOUT_DIR)/in/ref.found && echo dont_care || echo free)" \
+		"coarse_cells: true" \
+		"clock: [clk, apb_pclk]" \
+		"reset: {rst_n: 0, apb_presetn: 0}" \
+		"reset_cycles: 4" \
+		"constants: {scan_en: 0, scan_mode: 0}" \
+		"control_rule: off" \
+		"hints: ['in/stages']" \
+		"threads: $(TOOL_THREADS)" \
+		"budget_wall_s: 3600" \
+		"report_json: report.json" \
+		"log_file: equiv.log" > $(EQUIV_LAYOUT_DIR)/job.yaml
+	cd $(EQUIV_LAYOUT_DIR) && $(EQUIV) --config job.yaml
