@@ -124,15 +124,17 @@ bench: sim-run
 
 # sign-off
 .PHONY: signoff signoff-early
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+signoff: $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)
+	$(MAKE) --no-print-directory scan-sim clock-report sim-xcheck
+	python3 scripts/check_routed.py $(FLOW_DIR)/final.txt
 
 signoff-early: $(FLOW_DIR)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
 
 # continuous integration: every check runs, and the count closes the output
-CI_CHECKS := design flow early floorplan-check model
-CI_AFTER_FLOW := early floorplan-check
+CI_CHECKS := design flow early floorplan-check routed-check equiv scan model
+CI_AFTER_FLOW := early floorplan-check routed-check equiv scan
 
 .PHONY: ci $(CI_CHECKS:%=ci-%)
 ci:
@@ -149,15 +151,23 @@ ci:
 	test $$failed -eq 0
 
 ci-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-flow: place
+ci-flow: route
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
 
 ci-floorplan-check:
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/detail_place.def
+
+ci-routed-check:
+	python3 scripts/check_routed.py $(FLOW_DIR)/final.txt
+
+ci-equiv:
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(FLOW_DIR)/final.v
+
+ci-scan: scan-sim
 
 ci-model:
 	python3 -m pytest -q tests

@@ -74,3 +74,8 @@ reason = "registers sit at word addresses and the interface ignores the byte off
 what = "unread_input"
 names = ["apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no writable register field reaches above bit 22, so the bridge's copies of these bits have no reader"
+
+# the kit's extra rules run on one core and had not finished after 105 minutes on this die;
+# a release leaves them out above 10,000 cells as well
+[decks]
+extra_rules = false
