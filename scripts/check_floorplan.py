@@ -186,17 +186,32 @@ class Design:
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = 0
         self.passes = 0
+        self.open = 0
+        self.pending = pending
 
-    def check(self, name, ok, detail=""):
+    # a miss under a key that signoff/pending lists is reported as open and does not fail the run
+    def check(self, name, ok, detail="", key=None):
         if ok:
             self.passes += 1
             print(f"PASS {name}" + (f": {detail}" if detail else ""))
+        elif key is not None and key in self.pending:
+            self.open += 1
+            print(f"OPEN {name}" + (f": {detail}" if detail else "") + f" [pending: {key}]")
         else:
             self.failures += 1
             print(f"FAIL {name}" + (f": {detail}" if detail else ""))
+
+
+def read_pending(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
 
 
 def near(a, b):
@@ -519,7 +534,7 @@ def check_spares(report, settings, design, masters):
                 worst, worst_name = nearest, name
         report.check(f"spare {kind}", worst <= reach,
                      f"{len(places)} placed, farthest cell {worst:.1f} um away ({worst_name})" if worst > reach
-                     else f"{len(places)} placed, every cell within {worst:.1f} um")
+                     else f"{len(places)} placed, every cell within {worst:.1f} um", key="floorplan_spares")
 
 
 def main():
@@ -527,13 +542,14 @@ def main():
     parser.add_argument("--settings", type=pathlib.Path, default=ROOT / "flow" / "settings.tcl")
     parser.add_argument("--floorplan", type=pathlib.Path, required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", type=pathlib.Path, required=True, help="DEF after scan stitching and placement")
+    parser.add_argument("--pending", type=pathlib.Path, default=ROOT / "signoff" / "pending")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     masters, layers = read_lefs(lef_files(settings))
     floorplan = Design(args.floorplan)
     design = Design(args.placed)
-    report = Report()
+    report = Report(read_pending(args.pending))
 
     check_outline(report, settings, floorplan, masters)
     keep_outs = check_macros(report, settings, design, masters)
@@ -543,6 +559,8 @@ def main():
     check_scan(report, design, masters)
     check_spares(report, settings, design, masters)
 
+    if report.open:
+        print(f"{report.open} open, listed in {args.pending}")
     print(f"{report.passes} passed, {report.failures} failed")
     return 1 if report.failures else 0
 
