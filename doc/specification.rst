@@ -435,3 +435,23 @@ modulo 128, whose bit 0 is the old set), ``last`` (the end marker), ``known``,
 ``delta`` and the sample's ``I`` and ``Q``. ``shift`` and ``delta`` are
 copied from the registers when the slot is committed; the preamble length
 was copied when the burst's start sample was accepted.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 79b292c, with ``ENGINES = 8``. The outline that
+the 60% starting utilization gives for its synthesized netlist (2.216 mm2
+of cells besides 1.334 mm2 of SRAM) is:
+
+================== =========================
+die                4914.00 x 1228.50 um
+die area           6.037 mm2
+core               4893.60 x 1205.82 um
+core area          5.901 mm2
+utilization        60.15% at the floorplan
+================== =========================
+
+The utilization is counted by the floorplan check
+(``scripts/check_floorplan.py``) on the floorplan stage's DEF. From here
+on, an RTL change needs a reason from a report, a review or a failing test,
+given in its commit message.

@@ -1,0 +1,48 @@
+Sign-off runs
+=============
+
+sign-5: the first whole run
+---------------------------
+
+The first whole ``signoff run`` took the routed layout of route-5 (RTL of
+commit 79b292c, both modes, three corners, 6 cores, 14 GB). It did not
+finish: after 135 minutes, with three of the IHP extra-rule decks still
+running on one core each, the kernel stopped it for memory when a second
+sign-off run was started beside it, so it wrote no report.json and no
+verdict. Every other check had ended by then. Apart from the rows of
+``signoff/pending`` that had been written before any layout existed, and
+now matched nothing, it found four faults:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 56 pins over; worst u_acs.metric_q[7]$_DFF_P_/RESET_B 1.748 ns (at most 1)
+   fail run/test=sequence: BENCH FAIL case sequence gives STATUS events 01, both are needed
+   drc wells: 4 markers NW.b1, y 1096.59 to 1098.155 um under the outer memory of each north stack
+   drc extra rules: three of the six decks had not finished when the run was stopped
+
+The bench fault came from the run reading the ``sequence`` case while it
+was being regenerated; the committed bench and cases pass all twelve runs.
+The slew misses sit on long reset and scan-enable nets: the flow's own
+extraction read them under the limit, and ``scan_en``, being under case
+analysis in function mode, was not buffered by design repair at all. The
+NW.b1 markers lie between the top row of each north channel and the n-well
+at the pin edge of the memory above it, 1.565 um apart.
+
+Fixes, in route-7 and route-8: design repair cuts wires longer than
+400 um, keeps 20% of slew and load in hand and buffers nets under case
+analysis; rows end 2 um short of every memory edge; setup is repaired to
+a 0.3 ns margin, because sign-off's extraction read the longest broadcast
+path 0.3 ns worse than the flow's. Sign-off's slack and electrical checks
+on those layouts:
+
+======== ================ ============== =============================
+layout   setup (sign-off) hold           slew misses at the slow corner
+======== ================ ============== =============================
+route-5  met              met            56, worst 1.748 ns
+route-7  -0.28 ns, 16     +0.068 ns      0
+         endpoints
+route-8  +0.285 ns        +0.047 ns      10, worst 1.28 ns
+======== ================ ============== =============================
+
+A further attempt that repaired slew again after setup repair, with 40%
+of slew in hand, fell to -3.09 ns at global routing and was dropped.
