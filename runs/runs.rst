@@ -1,0 +1,32 @@
+Runs
+====
+
+One row per run that reached a stage worth recording, newest last. Slacks
+are the worst at the slow corner (setup) and over the slow and fast
+corners (hold), in ns, from the flow's own timing unless the row names
+sign-off. Areas are standard cells without fill, in mm2. Records of the
+runs that decided something are beside this file.
+
+======= ============================ ================= ======== ======= ======= ========= ===== ======
+run     input                        stage reached     WNS      TNS     hold    overflow  DRC   area
+======= ============================ ================= ======== ======= ======= ========= ===== ======
+synth-1 RTL of 79b292c               synthesis         +0.02    --      --      --        --    2.18
+place-1 RTL before 5c188eb           detailed place    -0.110   -0.110  --      --        --    2.23
+route-1 place-1's flow, scratch      global route      +0.260   0       +0.009  12,987    --    --
+route-2 as route-1, channel fixes    GDS               +0.609   0       +0.038  0         4     2.875
+route-3 power-grid via fix           GDS               +0.609   0       +0.038  0         0     2.875
+route-4 synthesis of 79b292c         GDS               +0.437   0       +0.056  0         2     2.847
+route-5 via stack fix                GDS               +0.496   0       +0.058  0         0     2.856
+sign-5  sign-off of route-5          whole run         see record                         4     --
+route-6 constant-net buffers gone   GDS               +0.495   0       +0.050  0         0     2.858
+route-7 repair of long wires         GDS               +0.011   0       +0.072  0         0     2.891
+sign-7  sign-off slack of route-7    slack only        -0.28    -2.254  +0.068  --        --    --
+route-8 setup margin 0.3 ns          GDS               +0.552   0       +0.047  0         0     2.873
+sign-8  sign-off slack of route-8    slack only        +0.285   0       +0.047  --        --    --
+======= ============================ ================= ======== ======= ======= ========= ===== ======
+
+The DRC column counts router markers in the route rows and the IHP deck's
+markers in the sign-off rows. Routes 1 to 6 are described in
+``route.rst``, the sign-off runs in ``signoff.rst``, the first synthesis
+and the engine count in ``synthesis.rst``, and the mutation runs in
+``mutants.rst``.
