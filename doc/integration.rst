@@ -80,4 +80,9 @@ Hand-off views
 
 ``make handoff`` builds the views of the routed block: GDS, LEF, Liberty for
 the slow, typical and fast corners (each written in a session of its own),
-the Verilog netlist, SPEF for each corner and the SDC of each mode.
+the Verilog netlist, SPEF for each corner and the SDC of each mode. The
+kit's extraction rules are nominal only, so the three SPEF files carry the
+same nominal parasitics; sign-off scales capacitance by 1.12 at the slow
+corner and 0.88 at the fast one, and a chip-level timer should do the
+same. The Liberty models are written from constraints without the port
+driving cells, one corner per session.
