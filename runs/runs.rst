@@ -23,6 +23,7 @@ route-7 repair of long wires         GDS               +0.011   0       +0.072  
 sign-7  sign-off slack of route-7    slack only        -0.28    -2.254  +0.068  --        --    --
 route-8 setup margin 0.3 ns          GDS               +0.552   0       +0.047  0         0     2.873
 sign-8  sign-off slack of route-8    slack only        +0.285   0       +0.047  --        --    --
+sign-8  whole run on route-8         whole run         +0.285   0       +0.047  --        4     2.873
 ======= ============================ ================= ======== ======= ======= ========= ===== ======
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -46,3 +46,46 @@ route-8  +0.285 ns        +0.047 ns      10, worst 1.28 ns
 
 A further attempt that repaired slew again after setup repair, with 40%
 of slew in hand, fell to -3.09 ns at global routing and was dropped.
+
+sign-8: the whole run on route-8
+--------------------------------
+
+The second whole run (``signoff run signoff/peridot_mlse.toml -D
+layout=build/flow2 -j 6 --record``, 61 minutes, 14 GB) took the layout of
+route-8, made by the flow scripts as of commit 58944ff, with the power fed
+at the 385 VDD and 390 VSS points where the chip's TopMetal2 straps are
+assumed to cross (``doc/integration.rst``) and without the kit's extra DRC
+rules. It ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL peridot_mlse (not signed off): 27 passed; failed: drc; open: electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+   fail rule/NW.b1: 4 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+     at (4121.80, 1097.37) in peridot_mlse, (3155.08, 1097.37) in peridot_mlse, (1274.92, 1097.37) ...
+   fail slew/func/slow_1p08V_125C: 10 pins over; worst remap50282/A 1.28 ns (at most 1)
+
+=============================== ==========================================
+figure                          value
+=============================== ==========================================
+setup slack, worst              +0.285 ns (func, slow)
+hold slack, worst               +0.047 ns (shift and func, fast)
+clock latency / skew            3.20 ns / 0.382 ns
+port skew                       0.078 ns
+clock slew                      64 ps
+static IR drop                  0.97 mV, 0.08%
+power (workload)                209.9 mW, of which memories 34.7 mW
+logic cells (final netlist)     134,499
+utilization after routing       71.3%
+=============================== ==========================================
+
+Lock, design, size, bench, coverage, mutants, gatesim, placement,
+macros, grid, antenna, routing, crossings, structure, equiv, rtl,
+parasitics, corners, slack, clocks, sdc, constrained, exceptions, power,
+ir, lvs and goals passed. The figures are recorded in ``signoff.csv``.
+
+The NW.b1 markers stand where they stood in sign-5, so cutting rows 2 um
+short of the memory edges did not reach them: the row that the 2 um halo
+removed was not the culprit. The culprit is the next row down, whose top
+edge lies 2.18 um below the memory and whose n-well reaches 0.39 um past
+it, against the memory's n-well 0.225 um inside its edge.
