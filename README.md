@@ -32,15 +32,22 @@ from run route-8 (`runs/runs.rst`), made with the flow scripts of commit
 | die area | at most 7 mm2, 4:1 | 4914.0 x 1228.5 um, 6.04 mm2 | floorplan check |
 | starting utilization | 60% | 60.15% | floorplan check |
 | routing layers | Metal1 to Metal5 and TopMetal1 | no signal above Metal5 | sign-off `routing` |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses | see sign-8 | sign-off `ir` |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses | 0.08% (0.97 mV) | sign-8 `ir` |
 | spares | 2% of cell area, each kind within 150 um | 1.95%, worst 142 um | floorplan check |
 | router DRC, antennas | none | 0, 0 | `build/flow/final.txt` |
-| DRC, LVS (IHP decks) | no marker | see sign-8; the kit's extra DRC rules are left out | sign-off `drc`, `lvs` |
+| DRC (IHP deck, without the extra rules) | no marker | 4 markers of NW.b1 | sign-8 `drc` |
+| LVS | clean | clean | sign-8 `lvs` |
+| slew, capacitance, fanout | Liberty and SDC limits | 10 pins over 1 ns slew at the slow corner | sign-8 `electrical` |
+| power (workload) | -- | 209.9 mW | sign-8 `power` |
 | coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | `runs/mutants.rst` |
 
 ## What is open
 
+- Sign-off verdict of sign-8: `SIGNOFF FAIL`, 27 checks passed, DRC
+  failed and electrical open (`runs/signoff.rst`).
+- DRC: four NW.b1 markers, where the top row of each north bank-stack
+  channel comes within 1.565 um of the memory's n-well (1.8 um needed).
 - Slew: after setup repair, 10 pins of the routed layout exceed the 1 ns
   limit at the slow corner (worst 1.28 ns); the flow's own extraction reads
   them under it.
