@@ -22,7 +22,7 @@ the APB bridge and all 251 APB spare flops. The 184 clock gates stand at
 the centroid of their registers before the tree is built.
 
 The memories take their clock 0.5 ns ahead of the registers. Their hold
-times reach 1.0 ns at the slow corner, and the lead removes most of the
+times reach 1.0 ns at the slow corner, and the early clock removes most of the
 hold cells on their inputs while it adds to the setup slack of the read
 path. Their input paths have several ns in hand.
 
