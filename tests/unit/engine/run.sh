@@ -1,13 +1,15 @@
 #!/bin/bash
-# Builds and runs the engine unit testbench in Verilator, or in poppy with
-# SIMULATOR=poppy. SEED=n changes the seed, ENGINE=n the engine under test.
+# Builds and runs the engine unit testbench in Verilator, or in the four-state
+# simulator whose compile-and-run command SIMULATOR names (see tools/).
+# SEED=n changes the seed, ENGINE=n the engine under test.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 simulator=${SIMULATOR:-verilator}
+label=$([ "$simulator" = verilator ] && echo verilator || echo four-state)
 seed=${SEED:-1}
 engine=${ENGINE:-5}
-build=$root/build/engine/$simulator-$engine
+build=$root/build/engine/$label-$engine
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -39,20 +41,16 @@ case $simulator in
       || { tail -20 "$build/build.log"; echo "FAIL mlse_engine_tb (build)"; exit 1; }
     "$build/obj/Vmlse_engine_tb" +verilator+seed+"$seed" > "$log" 2>&1
     ;;
-  poppy)
-    printf '%s\n' -DFUNCTIONAL "${models[@]}" "${sources[@]}" > "$build/files.f"
-    (cd "$build" && poppy sim -f files.f --top mlse_engine_tb -G J="$engine" --seed "$seed") > "$log" 2>&1
-    ;;
   *)
-    echo "unknown simulator $simulator"
-    exit 2
+    printf '%s\n' -DFUNCTIONAL "${models[@]}" "${sources[@]}" > "$build/files.f"
+    (cd "$build" && $simulator -f files.f --top mlse_engine_tb -G J="$engine" --seed "$seed") > "$log" 2>&1
     ;;
 esac
 status=$?
 grep -E "^(ERROR|pass|mlse_engine_tb)" "$log"
 if [ $status -eq 0 ] && grep -q "^PASS mlse_engine_tb" "$log"; then
-  echo "PASS mlse_engine_tb ($simulator, engine $engine, seed $seed)"
+  echo "PASS mlse_engine_tb ($label, engine $engine, seed $seed)"
 else
-  echo "FAIL mlse_engine_tb ($simulator, engine $engine, seed $seed), see $log"
+  echo "FAIL mlse_engine_tb ($label, engine $engine, seed $seed), see $log"
   exit 1
 fi
