@@ -87,3 +87,13 @@ sim-xcheck:
 
 sim-clean:
 	rm -rf $(SIM_BUILD)/verilator $(SIM_BUILD)/poppy $(SIM_BUILD)/logs
+
+# unit testbenches; their four-state runs take the simulator's command line from here
+UNIT_SIMULATOR ?= poppy sim
+
+.PHONY: unit-tests
+unit-tests:
+	bash tests/unit/datapath/run.sh
+	bash tests/unit/engine/run.sh
+	SIMULATOR="$(UNIT_SIMULATOR)" bash tests/unit/engine/run.sh
+	SIMULATOR="$(UNIT_SIMULATOR)" bash tests/unit/apb/run.sh
