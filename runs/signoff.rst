@@ -89,3 +89,30 @@ short of the memory edges did not reach them: the row that the 2 um halo
 removed was not the culprit. The culprit is the next row down, whose top
 edge lies 2.18 um below the memory and whose n-well reaches 0.39 um past
 it, against the memory's n-well 0.225 um inside its edge.
+
+route-9: rows cut 4 um from the memories
+----------------------------------------
+
+To reach the culprit row, route-9 cut rows within 4 um of every memory
+edge (``cut_rows -halo_width_y 4.0``), leaving five rows in each bank
+channel, and ran the whole flow again (``make route FLOW_DIR=build/flow4``).
+The flow's own timing read +0.307 ns setup and +0.072 ns hold, with no
+overflow, router marker or antenna violation, and the floorplan check now
+found every cell within 141.3 um of each spare kind. Sign-off's
+``--only drc,slack,electrical`` on it:
+
+.. code-block:: text
+
+   PASS  electrical   (no slew pin over the limit)
+   fail setup/func/slow_1p08V_125C: -0.10904 ns (at least 0),
+     g_survivor[3].u_engine.u_cmac.saturated_q$_DFF_PN0_/Q to u_regs.sticky_q[1]$_DFF_PP0_/D;
+     28 of 47347 endpoints miss, by 1.127 ns in all
+
+The moved placement cleared the slew misses but lengthened the path that
+gathers the eight engines' saturation events into the STATUS register in
+one cycle across the die. That path is a single-cycle event whose timing
+the specification does not need: registering the gathered event once in
+the centre column would end it, at the cost of one cycle of STATUS
+latency. Route-9 was not taken into the committed flow, because it trades
+a DRC and slew miss for a setup miss without a whole sign-off run behind
+it; the row cut of 4 um and the extra register are the next changes.
