@@ -25,7 +25,7 @@ route-8 setup margin 0.3 ns          GDS               +0.552   0       +0.047  
 sign-8  sign-off slack of route-8    slack only        +0.285   0       +0.047  --        --    --
 sign-8  whole run on route-8         whole run         +0.285   0       +0.047  --        4     2.873
 route-9 rows cut 4 um from memories GDS               +0.307   0       +0.072  0         0     2.905
-sign-9  sign-off checks of route-9   slack, electrical -0.109   -1.127  +0.047  --        --    --
+sign-9  sign-off checks of route-9   slack, electrical -0.109   -1.127  --      --        --    --
 ======= ============================ ================= ======== ======= ======= ========= ===== ======
 
 The DRC column counts router markers in the route rows and the IHP deck's
