@@ -58,6 +58,10 @@ from run route-8 (`runs/runs.rst`), made with the flow scripts of commit
   not built (`runs/synthesis.rst`).
 - DRC runs without the kit's extra rules, which had not finished after
   105 minutes on this die.
+- A trial layout with rows cut 4 um from the memories (route-9) cleared
+  the slew misses but missed setup by 0.109 ns on the path that gathers
+  the engines' saturation events into STATUS in one cycle; registering
+  that event in the centre column is the next RTL change.
 - The metal-only respin has not been started.
 
 Each of these stands in `signoff/pending` with its figure.
