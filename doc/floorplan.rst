@@ -33,21 +33,21 @@ height is rounded to whole rows of 3.78 um, which moves the utilization by
 less than 0.2%.
 
 The table gives the outline for the planned cell area and for the
-synthesized netlist (140,512 cells). The floorplan stage writes the figures
+netlist synthesized from the frozen RTL (137,858 cells, commit 79b292c). The floorplan stage writes the figures
 of the netlist that it reads to ``build/flow/floorplan.txt`` and
 ``build/flow/macros.txt``.
 
 =================== ================== ==================
                     planned            synthesized
 =================== ================== ==================
-cell area           2.000 mm2          2.230 mm2
-core                4742.40 x 1168.02  4908.96 x 1209.60
-die                 4762.80 x 1190.70  4929.12 x 1232.28
-die area            5.671 mm2          6.074 mm2
-utilization         60.18%             60.02%
-half width          1971.36            2054.40
-slot pitch          458.29             485.97
-middle band         632.90             674.48
+cell area           2.000 mm2          2.216 mm2
+core                4742.40 x 1168.02  4893.60 x 1205.82
+die                 4762.80 x 1190.70  4914.00 x 1228.50
+die area            5.671 mm2          6.037 mm2
+utilization         60.18%             60.15%
+half width          1971.36            2046.72
+slot pitch          458.29             483.36
+middle band         632.90             670.70
 =================== ================== ==================
 
 Lengths are in um. The die stays within the 7 mm\ :sup:`2` goal while the
