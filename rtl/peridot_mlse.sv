@@ -242,7 +242,16 @@ module peridot_mlse
     );
   end
 
-  assign saturated = |engine_saturated;
+  // The engines' clamp events are gathered and registered here, in the centre
+  // column, before they reach STATUS: the OR of all engines and the sticky bit
+  // behind it did not fit one cycle across the strip.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= |engine_saturated;
+    end
+  end
 
   mlse_read_bus u_read_bus (
     .clk       (clk),
