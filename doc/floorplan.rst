@@ -63,9 +63,9 @@ Each survivor's bank pair is a stack of its two 256x48 memories (596.48 x
 memory lie on one long edge, so the two memories are turned to put that edge
 on the channel, and the channel holds the pair's command and capture
 registers next to the pins. A stack is 596.48 x 267.56 um. Rows are cut
-within 2 um of every memory edge, because a row that ends closer leaves its
-n-well within the n-well spacing (NW.b1) of the memory's own, so the channel
-holds six whole rows (22.68 um).
+within 4 um of every memory edge, because a row that ends closer leaves its
+n-well within the n-well spacing (NW.b1, 1.8 um) of the memory's own; at
+2 um the top channel row of each north stack still broke it (sign-8).
 
 ======== ======= ========================== ==========================
 survivor edge    ``u_bank_a`` (outer)       ``u_bank_b`` (inner)
@@ -74,13 +74,22 @@ even     north   R0, flush on the edge      MX, 30 um below ``u_bank_a``
 odd      south   MX, flush on the edge      R0, 30 um above ``u_bank_a``
 ======== ======= ========================== ==========================
 
-Each half of the strip has four slots, evenly spaced from the core edge to
-the centre column, with a pitch of (half width − 596.48 um) / 3. Survivors 0
-to 3 take the slots of the west half and 4 to 7 those of the east half, in
-order along the strip, so north and south stacks alternate and each engine
-has its own stack a slot away from its neighbours' stacks. Survivors are found by the number in
-each memory's instance path ahead of ``u_bank_a`` or ``u_bank_b``, and the
-memories by their master, so no position is typed per instance.
+Each engine owns one column of the strip. Engine ``e`` serves survivors
+``2e`` and ``2e+1``, so the stack of survivor ``2e`` stands on the north
+edge and that of ``2e+1`` on the south edge at the same x, and the engine's
+logic fills the middle band between them, where both of its pairs' command
+and capture registers are within reach. Engines 0 and 1 take the west half
+and engines 2 and 3 the east half, in order along the strip. Each half is
+divided into two equal columns and each stack is centred in its column, so
+the channels between stacks are equal and the read buses of all eight pairs
+reach the centre column through the middle band. Survivors are found by the
+number in each memory's instance path ahead of ``u_bank_a`` or
+``u_bank_b``, and the memories by their master, so no position is typed per
+instance.
+
+At eight engines (the derivative value of ``ENGINES``) the same script
+places survivor ``s`` in column ``s`` of eight, north for even and south for
+odd survivors, since each engine then has one pair.
 
 Centre column
 -------------

@@ -254,11 +254,16 @@ never overwrites a word that a traceback still needs.
 Slot schedule
 -------------
 
-The design runs ``ENGINES = 8`` survivor engines; engine ``s`` serves
-survivor ``s``. One slot of 160 cycles equalizes one symbol of one burst, so
-with every slot busy a symbol takes 160 cycles (``1,280 / ENGINES``) as an
-aggregate over the interleaved bursts, and the sustained rate is 781,250
-symbols/s.
+The number of survivor engines is the build parameter ``ENGINES``, 4 or 8.
+The block is built and taped out with ``ENGINES = 4``, the value whose
+synthesized size lies nearest the planned 105,000 cells (see `Sizing`_).
+``ENGINES = 8`` remains a working value for a faster derivative, with its
+own bench run.
+
+One slot equalizes one symbol of one burst in ``1,280 / ENGINES`` cycles:
+320 cycles at four engines, 160 at eight. With every slot busy that is the
+aggregate time per symbol over the interleaved bursts, so the sustained rate
+is 390,625 symbols/s at four engines and 781,250 at eight.
 
 All engines run one slot program in lockstep. Within slot ``t`` three bursts
 are involved: ``b`` (the slot's own burst), ``u`` (the burst of slot
@@ -266,6 +271,11 @@ are involved: ``b`` (the slot's own burst), ``u`` (the burst of slot
 over two slots, so the waits for the add-compare-select and the shared
 reciprocal are filled with other products. Every CMAC operation is issued in
 the cycle shown; its shifted result is visible five cycles later.
+
+Eight-engine program
+~~~~~~~~~~~~~~~~~~~~
+
+Engine ``s`` serves survivor ``s`` in a slot of 160 cycles.
 
 ================ ============ ====== ==========================================
 cycles           operation    burst  data
@@ -292,10 +302,62 @@ arrive, into the add-compare-select's input register, so that the selection
 cycle holds only the eight-way comparison. The last selection (cycle 28) is followed by the first pi
 multiply in cycle 33, five cycles later.
 
+Four-engine program
+~~~~~~~~~~~~~~~~~~~
+
+Engine ``e`` serves two survivors, ``2e`` (its first) and ``2e+1`` (its
+second), in a slot of 320 cycles. Its program is the eight-engine program
+with the metric block run once for each survivor and every later phase run
+once for each survivor at a fixed offset from its eight-engine cycle:
+
+================ ============ ====== ======= ================================
+cycles           operation    burst  offset  survivor
+================ ============ ====== ======= ================================
+0 - 22           tail, err,   b      0       first: own taps and history
+                 metric
+23 - 45          tail, err,   b      +23     second: own taps and history
+                 metric
+46 - 53          e            u      +23     first
+54 - 55          gap
+56 - 119         pi           b      +23     first
+120 - 127        d            b      +23     first
+128 - 191        pi           b      +95     second
+192 - 199        d            b      +95     second
+200 - 207        e            u      +177    second
+208 - 215        k            u      +102    first
+216 - 223        h            u      +102    first
+224 - 259        P            u      +102    first
+260 - 267        k            u      +154    second
+268 - 275        h            u      +154    second
+276 - 311        P            u      +154    second
+312 - 319        gap
+================ ============ ====== ======= ================================
+
+That is 310 operations and ten gap cycles. The metric of branch
+``2e -> j`` leaves engine ``e`` in cycle ``20 + j`` and that of
+``2e+1 -> j`` in cycle ``43 + j``. The add-compare-select keeps the four
+first-survivor metrics of each state until its second-survivor metrics
+arrive, and selects state ``j`` in cycle ``44 + j`` from all eight
+candidates in one cycle, as at eight engines. Engine ``e`` holds
+``w_{2e}`` and ``w_{2e+1}`` from cycle 54. The last selection (cycle 51) is
+followed by the first pi multiply in cycle 56, five cycles later.
+
+The pi of the first survivor leaves the accumulators when the second's pi
+starts, so it is copied out during its d operations (cycles 120 to 127, the
+d operation of ``pi_i`` and the copy of ``pi_i`` read the same word) and
+becomes the first survivor's pi of ``u`` once that survivor's P update of
+the slot has read it for the last time (cycle 259). The second survivor's pi
+is copied into its pi of ``u`` in cycles 312 to 319. Everything that the
+eight-engine engine keeps for one slot is kept twice: own taps and history,
+winners and histories of ``b`` and ``u``, ``e``, ``g``, ``d`` and pi of
+``u``.
+
 Bank access
 ~~~~~~~~~~~
 
-Each engine sequences its own bank pair from the slot program. Because all
+Each survivor has its own bank pair. Engine ``s`` sequences pair ``s`` at
+eight engines; engine ``e`` sequences pairs ``2e`` and ``2e+1`` at four,
+with one read command for both and a write command for each. Because all
 engines run the same program, every old-set bank reads the same word in the
 same cycle, and each engine selects the word of the bank it needs from the
 eight read buses. A read command registered in cycle ``c`` reaches the
@@ -307,6 +369,8 @@ written at the end of ``c+1``.
 
 Each tag's two sets alternate: symbol ``p`` of a tag (the running count of
 the winner memory) reads set ``p mod 2`` and writes set ``1 - p mod 2``.
+
+The commands of the eight-engine program:
 
 ============ ====== ======== ================ ===============================
 command      burst  set      words            use
@@ -328,17 +392,48 @@ order, 30, 32, 34, 36, 38, 40, 42, 45 and 47; they read words 36 to 44 of
 ``v`` in that order. A ``P`` word stays in the engine's operand register for
 both of its operations.
 
-The rules that the table keeps:
+The four-engine program moves each command with the phase that it serves:
+
+============ ====== ======== ================ =================================
+command      burst  set      words            use
+============ ====== ======== ================ =================================
+41 - 48      u      old      36 - 43          first's winner's ``h`` for e
+50           b      old      44               first's winner's history
+51 - 114     b      old      0 - 35           first's winner's ``P`` for pi
+51 - 114     v      old      36 - 44          own ``h`` and history of both survivors
+122          b      old      44               second's winner's history
+123 - 186    b      old      0 - 35           second's winner's ``P`` for pi
+195 - 202    u      old      36 - 43          second's winner's ``h`` for e
+211 - 218    u      old      36 - 43          first's winner's ``h`` for the h update
+219 - 254    u      old      0 - 35           first's winner's ``P`` for the P update
+221 - 228    u      new      36 - 43 (write)  first's new ``h``, pair ``2e``
+229          u      new      44 (write)       first's new history
+230 - 265    u      new      0 - 35 (write)   first's new ``P``
+263 - 270    u      old      36 - 43          second's winner's ``h`` for the h update
+271 - 306    u      old      0 - 35           second's winner's ``P`` for the P update
+273 - 280    u      new      36 - 43 (write)  second's new ``h``, pair ``2e+1``
+281          u      new      44 (write)       second's new history
+282 - 317    u      new      0 - 35 (write)   second's new ``P``
+============ ====== ======== ================ =================================
+
+The prefetch of ``v`` uses the first survivor's free command cycles (53, 55,
+57, 59, 61, 63, 65, 68 and 70); one command reads the word in both of the
+engine's own pairs, and the engine takes both buses.
+
+The rules that both tables keep:
 
 * A bank never reads and writes in one cycle: writes go to the new set of
-  ``u`` while reads go to its old set, and no read is commanded in cycles 0
-  to 17, when the last writes of the previous slot land.
+  ``u`` while reads go to its old set, and no read is commanded while the
+  last writes of the previous slot land (cycles 0 to 17 at eight engines;
+  at four engines every write lands by cycle 318 of its own slot).
 * A burst's symbols lie at least three slots apart. Its update writes during
-  the next slot and into the first cycles of the one after, and its taps are
-  fetched one slot ahead of its own.
-* The reciprocal takes engine ``e``'s ``d`` in cycle ``114 + e`` and returns
-  ``g`` before cycle 160, after the k operations of the current slot have
-  read the previous ``g``.
+  the next slot (at eight engines, into the first cycles of the one after),
+  and its taps are fetched one slot ahead of its own.
+* The reciprocal returns ``g`` after the k operations of the current slot
+  have read the previous ``g``. At eight engines it takes engine ``e``'s
+  ``d`` in cycle ``114 + e``; at four it takes the ``d`` of survivor ``i``
+  in cycle ``268 + i``, after the second survivor's k operations. Results
+  arrive before the end of the slot.
 
 Scheduler
 ~~~~~~~~~
@@ -352,29 +447,26 @@ With no eligible tag the slot is idle: its own phases write nothing and
 report nothing, but the update of ``u`` and the prefetch for ``v`` run as
 usual. A late sample therefore waits for the next commit.
 
-The rates that follow, with input always valid and output always ready:
+The rates that follow, with input always valid and output always ready, in
+slots of ``S = 1,280 / ENGINES`` cycles:
 
-================ ============================ ======================
-active bursts    slots                        cycles per symbol
-================ ============================ ======================
-4                every slot busy              160
-3                every slot busy              160
-2                two slots in three           240
-1                one slot in three            480
-================ ============================ ======================
+================ ============================ ========================= =========
+active bursts    slots                        cycles per symbol         at E = 4
+================ ============================ ========================= =========
+4                every slot busy              ``S``                     320
+3                every slot busy              ``S``                     320
+2                two slots in three           ``1.5 S``                 480
+1                one slot in three            ``3 S``                   960
+================ ============================ ========================= =========
 
 The symbol rate of one burst is never higher than one in three slots.
 
-Four engines
-~~~~~~~~~~~~
+Sizing
+~~~~~~
 
-``ENGINES = 4`` is accepted by the plan but not built: the RTL stops at
-elaboration for any value other than 8. With four engines each engine serves
-survivors ``2e`` and ``2e+1`` in a 320-cycle slot: metrics of both
-(0 - 45), e of the first (46 - 53), pi and d of the first (56 - 127) and of
-the second (128 - 199), e of the second (200 - 207), and k, h and P of the
-first (208 - 259) and of the second (260 - 311), with ten gap cycles. The
-two-slot state is held twice.
+``ENGINES`` is set to the value in the accepted range of 4 to 8 whose
+synthesized cell count, without buffers and ties, lies nearest the planned
+105,000 cells. The counts of both values are in ``runs/synthesis.rst``.
 
 Units
 -----
@@ -385,7 +477,7 @@ module                       clock     function
 peridot_mlse                 both      top, wiring only
 mlse_input_buffer            clk       input register band, four queues of 64 samples in the two-port SRAM
 mlse_scheduler               clk       slot counter, commit, sample and slot descriptors
-mlse_engine (x8)             clk       slot program, CMAC, metrics, tracker, bank sequencing, read-bus select
+mlse_engine (x ENGINES)      clk       slot program, CMAC, metrics, tracker, bank sequencing, read-bus select
 mlse_bank_pair (x8)          clk       two 256x48 SRAMs, command and capture registers
 mlse_read_bus                clk       centre register of the eight read buses
 mlse_reciprocal              clk       shared pipelined ``floor(2^34 / d)`` with saturation
@@ -398,33 +490,36 @@ mlse_sram_256x48 and others            SRAM, clock gate and synchronizer wrapper
 
 Each engine's clock is gated by its own ``mlse_clock_gate``. It runs while
 any of ``u``, ``b`` and ``v`` is busy, and while the ``u`` of the previous
-slot is, because that update's last writes land in cycles 0 to 3. The test enable of every clock gate is
+slot is, because at eight engines that update's last writes land in cycles 0 to 3. The test enable of every clock gate is
 ``scan_en``.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
 
 The types are in ``mlse_pkg``. Cycle numbers are slot cycles as the engines
-see them; every signal listed is driven by a register.
+see them; every signal listed is driven by a register. Where the two
+programs differ, the four-engine cycle follows the eight-engine one in
+brackets. At four engines survivor ``2e + k`` is engine ``e``'s survivor
+``k``.
 
 =============================== ================= ===============================================================
 signal                          from, to          timing and meaning
 =============================== ================= ===============================================================
-``slot_cycle[7:0]``             scheduler, all    the current slot cycle, 0 to 159
+``slot_cycle[8:0]``             scheduler, all    the current slot cycle, 0 to 159 [0 to 319]
 ``desc_u``, ``desc_b``          scheduler, all    slot descriptors (``slot_desc_t``) of ``u`` and ``b``, change when ``slot_cycle`` is 0
 ``desc_v``                      scheduler, all    descriptor of ``v``, valid from cycle 26 of the slot to its end
 ``engines_run``                 scheduler, gates  clock enable of the engines, see `Units`_
 ``pop``, ``pop_tag``            scheduler, input  one-cycle request in cycle 12 for the head sample of a tag
 ``sample``, ``sample_valid``    input, scheduler  the popped sample, at most eight cycles after ``pop``
 ``queue_nonempty[3:0]``         input, scheduler  a tag's queue holds a sample
-``metric[15:0]``                engine s, ACS     ``B_sj`` in cycle ``20 + j``
-``winner[j][2:0]``              ACS, engine j     ``w_j`` from cycle ``22 + j`` to cycle ``21 + j`` of the next slot
-``symbol``, ``symbol_valid``    ACS, traceback    one-cycle record in cycle 31 of a busy slot (``symbol_record_t``)
+``metric[15:0]``                engine, ACS       ``B_sj`` in cycle ``20 + j`` [first survivor ``20 + j``, second ``43 + j``]
+``winner[j][2:0]``              ACS, engines      ``w_j`` from cycle ``22 + j`` to cycle ``21 + j`` of the next slot [``45 + j`` to ``44 + j``], to the engine that serves survivor ``j``
+``symbol``, ``symbol_valid``    ACS, traceback    one-cycle record in cycle 31 [54] of a busy slot (``symbol_record_t``)
 ``free_position[t][6:0]``       traceback, sched  the tag's first position whose word is still in use
 ``request_room``                traceback, sched  the traceback request queue has three free entries
-``d[27:0]``                     engine e, recip   ``d`` of ``b``, from cycle 109 to cycle 108 of the next slot
-``recip_valid``, ``recip_engine``, ``recip_g``, ``recip_saturated``  recip, engines  one result per cycle, taken by the engine it names, all before cycle 160
-``saturated``                   engine, regs      one-cycle event: an ``e``, ``h`` or ``P`` clamp changed a value in a busy update
+``d[27:0]``                     engine, recip     ``d`` of ``b`` for each survivor, from cycle 109 to cycle 108 of the next slot [first from 132, second from 204, each to the same cycle of the next slot]
+``recip_valid``, ``recip_survivor``, ``recip_g``, ``recip_saturated``  recip, engines  one result per cycle, taken for the survivor it names, all before the slot ends
+``saturated``                   engine, regs      one-cycle event: an ``e``, ``h`` or ``P`` clamp changed a value in a busy update; the OR of all engines is registered once in the top before STATUS
 =============================== ================= ===============================================================
 
 A slot descriptor holds, for its burst: ``busy``, ``tag``, ``first`` (the

@@ -107,8 +107,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# a row that ends within 2 um of a memory edge leaves its n-well too close to the memory's own (NW.b1)
-cut_rows -halo_width_y 2.0
+# a row that ends within 4 um of a memory edge leaves its n-well too close to the memory's own (NW.b1);
+# at 2 um the top channel row of the north stacks still broke the 1.8 um spacing
+cut_rows -halo_width_y 4.0
 
 set report [open [file join $build_dir macros.txt] w]
 puts $report [format "centre column  %9.2f to %9.2f um" $column_x0 $column_x1]
