@@ -101,7 +101,29 @@ proc path_index {name pattern} {
   return [scan [lindex $numbers end] %d]
 }
 
-# centre column and the four stack slots of each half
+# engines in the netlist, counted once by the engine number in the instance paths
+proc engine_count {} {
+  if {![info exists ::engine_total]} {
+    set numbers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set engine [path_index [$inst getName] {u_engine[^./]*}]
+      if {$engine >= 0} {
+        dict set numbers $engine 1
+      }
+    }
+    set ::engine_total [dict size $numbers]
+    if {$::engine_total ni {4 8}} {
+      error "found $::engine_total engines, the floorplan serves 4 or 8"
+    }
+  }
+  return $::engine_total
+}
+
+# centre column and one stack slot per survivor
+# At four engines each engine has a column with survivor 2e on the north edge and 2e+1 on the
+# south edge, and the two columns of a half leave equal gaps at the core edge, between them and
+# at the centre column. At eight engines the four survivors of a half alternate between the edges
+# on a pitch that puts the first flush with the core edge and the last against the centre column.
 proc floorplan_geometry {} {
   lassign [core_box] x0 y0 x1 y1
   set site_width $::track_pitch_x
@@ -115,16 +137,33 @@ proc floorplan_geometry {} {
   if {$y1 - $y0 < 2 * $stack_height} {
     error "core height [expr {$y1 - $y0}] um is too small for two bank stacks"
   }
+  set engines [engine_count]
+  set columns [expr {$engines / 2}]
   set slots {}
+  set engine_x {}
   foreach {half_x0 half_x1} [list $x0 $column_x0 $column_x1 $x1] {
-    set pitch [expr {($half_x1 - $half_x0 - $stack_width) / 3.0}]
-    if {2 * $pitch < $stack_width} {
-      error "half width [expr {$half_x1 - $half_x0}] um is too small for two bank stacks on each edge"
+    set half [expr {$half_x1 - $half_x0}]
+    if {$engines == 4} {
+      set gap [expr {($half - $columns * $stack_width) / ($columns + 1.0)}]
+      set pitch [expr {$stack_width + $gap}]
+      set start [expr {$half_x0 + $gap}]
+    } else {
+      set pitch [expr {($half - $stack_width) / ($columns - 1.0)}]
+      set gap [expr {2 * $pitch - $stack_width}]
+      set start $half_x0
     }
-    for {set k 0} {$k < 4} {incr k} {
-      lappend slots [expr {floor(($half_x0 + $k * $pitch) / $site_width) * $site_width}]
+    if {$gap < 0} {
+      error "half width $half um is too small for the bank stacks of $engines engines"
+    }
+    for {set k 0} {$k < $columns} {incr k} {
+      set x [expr {floor(($start + $k * $pitch) / $site_width) * $site_width}]
+      lappend engine_x [expr {$x + $stack_width / 2.0}]
+      foreach survivor_of_engine [lrepeat [expr {8 / $engines}] $x] {
+        lappend slots $survivor_of_engine
+      }
     }
   }
   return [dict create x0 $x0 y0 $y0 x1 $x1 y1 $y1 column_x0 $column_x0 column_x1 $column_x1 \
-    stack_width $stack_width bank_height $bank_height stack_height $stack_height slots $slots]
+    stack_width $stack_width bank_height $bank_height stack_height $stack_height slots $slots \
+    engines $engines engine_x $engine_x]
 }

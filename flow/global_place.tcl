@@ -15,10 +15,10 @@ if {$engine_seeds} {
       continue
     }
     set engine [path_index [$inst getName] {u_engine[^./]*}]
-    if {$engine < 0 || $engine > 7} {
+    if {$engine < 0 || $engine >= $engines} {
       continue
     }
-    set x [expr {[lindex $slots $engine] + $stack_width / 2.0 + ($seeded % 100) - 50}]
+    set x [expr {[lindex $engine_x $engine] + ($seeded % 100) - 50}]
     set y [expr {$middle_y + ($seeded / 100 % 100) - 50}]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED

@@ -321,8 +321,19 @@ def check_macros(report, settings, design, masters):
         keep_outs.append((f"stack {survivor} east end", (x_right, y_low, x_right + end, y_high)))
     for half, stacks_in_half in order.items():
         positions = [x for _, x in sorted(stacks_in_half)]
-        report.check(f"stacks interleaved in the {half} half", positions == sorted(positions),
+        report.check(f"stacks in order in the {half} half", positions == sorted(positions),
                      "survivors in order along the strip")
+
+    # at four engines the two stacks of an engine stand in one column
+    engines = {path_index(name, r"u_engine[^./]*") for name in design.components} - {-1}
+    report.check("engine count", len(engines) in (4, 8), f"{len(engines)} engines")
+    if len(engines) == 4:
+        columns = dict(sorted(order["west"] + order["east"]))
+        for engine in range(4):
+            north, south = columns.get(2 * engine), columns.get(2 * engine + 1)
+            same = north is not None and south is not None and near(north, south)
+            report.check(f"engine {engine} column", same,
+                         f"survivor {2 * engine} at x {north}, survivor {2 * engine + 1} at x {south}")
 
     pin_side = settings["halo_pin_side"]
     back = settings["halo_back"]
