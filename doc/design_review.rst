@@ -270,3 +270,97 @@ when issued, the free command cycles are 30 to 42 and 45 and 47, no bank
 reads and writes in one cycle, the five-cycle rule holds, and the
 reciprocal needs a latency of at most 38 cycles. It did not examine the
 routing of the 768 read-bus wires, hold, the clock tree or the IR budget.
+
+Review of the four-engine change
+--------------------------------
+
+The change to ``ENGINES = 4`` (the 320-cycle slot program, its bank
+commands and the one-column-per-engine floorplan) was reviewed before the
+RTL was changed, with only the requirements and the changed plan to work
+from. Cell areas of the four-engine netlist were estimated by the reviewer
+from the eight-engine netlist, because no four-engine netlist existed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The interface still gave 160, 240 and 480 cycles per symbol. With
+       four bursts at four engines one symbol finishes every 320 cycles, so
+       a run of 1,000 symbols takes 320,000 cycles against the 160,000
+       stated, and one burst takes 960, not 480.
+     - high
+     - :doc:`interface` gives the rates as ``S``, ``1.5 S`` and ``3 S`` with
+       ``S = 1,280 / E`` and ``E`` from ID[7:0].
+     - Bench runs ``workload``, ``two_bursts`` and ``one_burst`` at both
+       engine counts.
+   * - F2
+     - The RTL freeze and both outline tables described the eight-engine
+       netlist. Four-engine cells in that core fill only 46 to 50%, so the
+       floorplan check's 60 ± 1% fails.
+     - high
+     - The four-engine RTL is frozen with its own commit, and the outline
+       is derived again from its synthesized netlist.
+     - Floorplan check on the four-engine floorplan (runs table).
+   * - F3
+     - The ID reset value 0x504D0108 reports eight engines in a
+       four-engine build.
+     - medium
+     - ID[7:0] is ``ENGINES``: 0x504D0104 as built.
+     - Bench run ``test=registers``.
+   * - F4
+     - The first survivor's pi of ``b`` must leave the accumulators by
+       cycle 127, while its pi of ``u`` is read until cycle 259, so a third
+       store is needed that the list of duplicated stores left out.
+     - medium
+     - The store (pi of ``b`` of the first survivor) is named, loaded in
+       cycles 120 to 127 and handed over in cycle 260.
+     - Every bench run at four engines (tracker values reach the
+       decisions through the branch metrics).
+   * - F5
+     - Seeding engine ``n`` beside the stack of survivor ``n`` puts engines
+       2 and 3 in the west half, about 1.7 mm from their own pairs.
+     - medium
+     - Engine ``e`` is seeded at the centre of column ``e``, between its
+       two stacks.
+     - Placed picture and the floorplan check's engine columns.
+   * - F6
+     - Centring eight stacks in eight columns puts the end stacks 42 to
+       52 um outside the core, because a column is narrower than a stack.
+     - medium
+     - At eight engines the stacks keep the pitch of (half width − 596.48
+       um) / 3, flush at both ends of each half.
+     - Floorplan stage at eight engines (macros report).
+   * - F7
+     - The outline table's slot pitch and the 0.78 mm2 overlap bound came
+       from the eight-engine stack rule.
+     - low
+     - The table gives column width and stack gap; the bound is stated for
+       each engine count.
+     - :doc:`floorplan`.
+   * - F8
+     - The sizing rule named the range 4 to 8; five engines, estimated at
+       about 99,000 cells, would lie nearer 105,000 but have no slot
+       program.
+     - low
+     - The rule chooses between the two supported values, 4 and 8.
+     - :doc:`specification`, Sizing.
+   * - F9
+     - The core is inset 10.32 um on the east side, not 21 sites.
+     - low
+     - The core width is said to be rounded down to whole sites.
+     - :doc:`floorplan`.
+
+The review found the four-engine slot program sound: operation counts and
+offsets, no bank reading and writing in one cycle, the hand-over of pi,
+``d``, ``g``, ``k``, ``e``, winners, histories and taps within an engine
+and across slots, the five-cycle bound (cycle 51 to 56), the eight
+candidates of each state in one cycle, the reciprocal window (latency of
+at most 44 cycles), the prefetch of ``v`` against the writes of ``u``, the
+scheduler's timing, the pin counts and the read-bus tracks across the
+middle band (576 nets against about 2,470 Metal3 and Metal5 tracks).

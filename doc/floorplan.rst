@@ -26,9 +26,10 @@ memories fill 60% of it before scan, buffering and the clock tree are added:
 
 The macros take 1.334 mm\ :sup:`2` (sixteen 256x48, one 512x32 two-port and
 one 256x32 memory). The die is exactly four times as wide as it is tall. The
-core is inset from the die by 21 sites (10.08 um) in x and three rows
-(11.34 um) in y, so that rows and the routing tracks of Metal1 to Metal5
-(0.48 um in x, 0.42 um in y) start in step with the die corner. The core
+core starts 21 sites (10.08 um) in from the west edge and three rows
+(11.34 um) up from the south edge, so that rows and the routing tracks of
+Metal1 to Metal5 (0.48 um in x, 0.42 um in y) start in step with the die
+corner, and its width is rounded down to whole sites. The core
 height is rounded to whole rows of 3.78 um, which moves the utilization by
 less than 0.2%.
 
@@ -87,9 +88,11 @@ number in each memory's instance path ahead of ``u_bank_a`` or
 ``u_bank_b``, and the memories by their master, so no position is typed per
 instance.
 
-At eight engines (the derivative value of ``ENGINES``) the same script
-places survivor ``s`` in column ``s`` of eight, north for even and south for
-odd survivors, since each engine then has one pair.
+At eight engines (the derivative value of ``ENGINES``) each engine has one
+pair, and the four stacks of a half alternate between the north edge (even
+survivors) and the south edge (odd survivors) on a pitch of (half width −
+596.48 um) / 3, the first flush with the core edge and the last against the
+centre column. Stacks of one edge are then two pitches apart.
 
 Centre column
 -------------
@@ -165,9 +168,10 @@ Placement
 
 The scan flops are swapped in after the pins are placed and before the grid
 is built. Global placement is timing driven and aims at a density of 0.70.
-Each engine's cells start beside their own stack (the engine number is taken
-from the ``u_engine`` element of the instance path), and the placer spreads
-them from there. Placement regions are not used, because the placer closes
+Each engine's cells start in the middle band at the centre of its own
+column, between its two stacks (the engine number is taken from the
+``u_engine`` element of the instance path), and the placer spreads them from
+there. At eight engines the column is that of the engine's one stack. Placement regions are not used, because the placer closes
 every region to all cells outside it, clock and repair buffers included.
 The placer also buffers and resizes for timing, which added 5.0% to the cell
 area of the synthesized netlist. The tie net of the unstitched scan inputs

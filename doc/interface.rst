@@ -90,12 +90,15 @@ winner memory is full, and their queues then hold back ``smp_ready``.
 Throughput
 ~~~~~~~~~~
 
-With three or four bursts active, input always valid and output always
-ready, a symbol is equalized every 160 cycles. This holds while the source
-interleaves the active tags so that no active tag's queue runs empty: a
-source that sends one burst's samples in a long run fills that tag's queue,
-holds back every tag, and is served at the rate of one burst. Two active bursts take 240
-cycles per symbol and one takes 480.
+The block equalizes one symbol per slot of ``S = 1,280 / E`` cycles, where
+``E`` is the number of engines that ID[7:0] reports (4 as built, so
+``S = 320``). With three or four bursts active, input always valid and
+output always ready, a symbol is equalized every ``S`` cycles. This holds
+while the source interleaves the active tags so that no active tag's queue
+runs empty: a source that sends one burst's samples in a long run fills that
+tag's queue, holds back every tag, and is served at the rate of one burst.
+Two active bursts take ``1.5 S`` cycles per symbol and one takes ``3 S``
+(480 and 960 at four engines).
 
 Registers
 ---------
@@ -107,7 +110,7 @@ completes with PSLVERR; a write there changes nothing and a read returns 0.
 ========= ============= ====== ============ ==============================================
 address   name          access reset        fields
 ========= ============= ====== ============ ==============================================
-0x000     ID            RO     0x504D0108   [31:16] 0x504D, [15:8] revision 1, [7:0] engines
+0x000     ID            RO     0x504D0104   [31:16] 0x504D, [15:8] revision 1, [7:0] engines (0x04 as built, 0x08 at eight)
 0x004     CONTROL       RW     0x00000000   [0] ENABLE: accept samples
 0x008     LAMBDA        RW     0x00000006   [3:0] shift m, 3 to 10; other values are stored as written and act as the nearest bound
 0x00C     DELTA         RW     0x00100000   [22:0] delta, 18 fraction bits; [31:23] read 0

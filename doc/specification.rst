@@ -345,12 +345,15 @@ followed by the first pi multiply in cycle 56, five cycles later.
 The pi of the first survivor leaves the accumulators when the second's pi
 starts, so it is copied out during its d operations (cycles 120 to 127, the
 d operation of ``pi_i`` and the copy of ``pi_i`` read the same word) and
-becomes the first survivor's pi of ``u`` once that survivor's P update of
-the slot has read it for the last time (cycle 259). The second survivor's pi
+is held in a store of its own (pi of ``b`` of the first survivor, eight
+complex words) until that survivor's P update of the slot has read its pi of
+``u`` for the last time (cycle 259); it becomes the first survivor's pi of
+``u`` in cycle 260. The second survivor's pi stays in the accumulators and
 is copied into its pi of ``u`` in cycles 312 to 319. Everything that the
 eight-engine engine keeps for one slot is kept twice: own taps and history,
 winners and histories of ``b`` and ``u``, ``e``, ``g``, ``d`` and pi of
-``u``.
+``u``. The pi of ``b`` of the first survivor is the one store that the
+eight-engine engine does not have.
 
 Bank access
 ~~~~~~~~~~~
@@ -464,9 +467,10 @@ The symbol rate of one burst is never higher than one in three slots.
 Sizing
 ~~~~~~
 
-``ENGINES`` is set to the value in the accepted range of 4 to 8 whose
-synthesized cell count, without buffers and ties, lies nearest the planned
-105,000 cells. The counts of both values are in ``runs/synthesis.rst``.
+``ENGINES`` is set to the one of the two values that the slot program
+supports, 4 and 8, whose synthesized cell count, without buffers and ties,
+lies nearest the planned 105,000 cells. Other values in the accepted range
+of 4 to 8 do not divide the eight survivors evenly and are not built. The counts of both values are in ``runs/synthesis.rst``.
 
 Units
 -----
