@@ -54,6 +54,12 @@ bits        name       meaning
 [39:37]     value      the known symbol, as a decision value
 =========== ========== ====================================================
 
+The known flag forces the decision of its symbol to the known value where it
+is honoured. The base revision honours it only while the burst's symbol
+index (0 at the start-marked sample) is below the tag's PREAMBLE length, as
+the register held when the start-marked sample was accepted, and ignores it
+on later symbols. The respin honours it at every symbol of a burst.
+
 ``smp_ready`` is high when the block is out of reset, CONTROL.ENABLE is 1,
 every tag's queue has room for two more samples, and no sample was accepted
 in the previous cycle. So at most one sample is accepted every two cycles,
@@ -134,7 +140,8 @@ bits      name                access  meaning
 ========= =================== ======= ====================================================
 [0]       SEQUENCE_ERROR      W1C     a sample was dropped as a sequence error
 [1]       DATA_SATURATED      W1C     a clamp of ``e``, ``h'``, ``Q`` or ``P'`` changed a value in an update
-[7:2]     --                  RO 0    reserved
+[2]       RECIP_SATURATED     W1C     respin only: the reciprocal saturated (``d <= 131072``) for a survivor of a busy slot
+[7:3]     --                  RO 0    reserved
 [11:8]    OPEN                RO      burst open at the input, one bit per tag
 [12]      BUSY                RO      a sample is queued or a symbol or beat is in flight
 [31:13]   --                  RO 0    reserved
@@ -143,7 +150,9 @@ bits      name                access  meaning
 A sticky bit is set by its event and cleared by writing 1 to it; writing 0
 leaves it. An event in the same cycle as the clearing write wins, so the bit
 stays set. A read returns the bits as they were in the cycle of the read.
-Bit 2 is reserved for a reciprocal-saturation flag.
+In the base revision bit 2 is reserved, reads 0 and ignores writes. In the
+respin RECIP_SATURATED follows the same sticky rules as the other events.
+The core reset clears it, and no event sets it while the reset is asserted.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

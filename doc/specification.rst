@@ -82,16 +82,20 @@ j     real    imag
 Known symbols
 ~~~~~~~~~~~~~
 
-A sample may carry a known-symbol flag and value. In this revision the flag
-is honoured only inside the preamble, that is while the burst's symbol index
-``n`` is below the preamble length that the tag's PREAMBLE register held at
-the burst's start marker. There the add-compare-select keeps only the state
-equal to the known value: every other new state gets the saturated path
-metric (see `Add-compare-select`_). The preamble length is taken from the
-register when the start-marked sample is accepted at the port, and travels
-with it through the queue. The qualified flag is a named signal
-(``known_qualified``) in the add-compare-select unit. Outside the preamble
-the flag is ignored.
+A sample may carry a known-symbol flag and value. Where the flag is
+honoured, the add-compare-select keeps only the state equal to the known
+value: every other new state gets the saturated path metric (see
+`Add-compare-select`_). The qualified flag is a named signal
+(``known_qualified``) in the add-compare-select unit.
+
+The base revision honours the flag only inside the preamble, that is while
+the burst's symbol index ``n`` is below the preamble length that the tag's
+PREAMBLE register held at the burst's start marker, and ignores it on every
+later symbol. The preamble length is taken from the register when the
+start-marked sample is accepted at the port, and travels with it through
+the queue. The respin honours the flag at every symbol of a burst, so a data
+symbol that carries it is forced like a preamble symbol and the preamble
+length no longer changes a decision (see `Revisions`_).
 
 Arithmetic
 ----------
@@ -173,8 +177,15 @@ Reciprocal
 The shared reciprocal returns ``g = floor(2^34 / d)`` for ``d > 131072``.
 For ``d <= 131072`` (``d`` at most 0.5, which a positive definite ``P``
 never gives) it returns ``g = 131071`` and asserts its saturation output
-(``recip_saturated``) with that result. The saturation output is a named
-signal; this revision does not report it in a register.
+(``recip_saturated``) with that result. Clamped matrix words can leave ``P``
+indefinite, so such a ``d`` can be reached from the ports: DELTA near 32
+with LAMBDA 3 reaches it within a dozen symbols of random samples.
+
+The base revision reports the saturation in no register. The respin sets
+STATUS.RECIP_SATURATED with it. The saturation output is registered in every
+cycle from whatever ``d`` the request stage selects, including the stale
+``d`` of an idle slot, so only a result with ``recip_valid`` in a slot whose
+``b`` is busy counts as an event.
 
 Pi order
 ~~~~~~~~
@@ -506,25 +517,58 @@ programs differ, the four-engine cycle follows the eight-engine one in
 brackets. At four engines survivor ``2e + k`` is engine ``e``'s survivor
 ``k``.
 
-=============================== ================= ===============================================================
-signal                          from, to          timing and meaning
-=============================== ================= ===============================================================
-``slot_cycle[8:0]``             scheduler, all    the current slot cycle, 0 to 159 [0 to 319]
-``desc_u``, ``desc_b``          scheduler, all    slot descriptors (``slot_desc_t``) of ``u`` and ``b``, change when ``slot_cycle`` is 0
-``desc_v``                      scheduler, all    descriptor of ``v``, valid from cycle 26 of the slot to its end
-``engines_run``                 scheduler, gates  clock enable of the engines, see `Units`_
-``pop``, ``pop_tag``            scheduler, input  one-cycle request in cycle 12 for the head sample of a tag
-``sample``, ``sample_valid``    input, scheduler  the popped sample, at most eight cycles after ``pop``
-``queue_nonempty[3:0]``         input, scheduler  a tag's queue holds a sample
-``metric[15:0]``                engine, ACS       ``B_sj`` in cycle ``20 + j`` [first survivor ``20 + j``, second ``43 + j``]
-``winner[j][2:0]``              ACS, engines      ``w_j`` from cycle ``22 + j`` to cycle ``21 + j`` of the next slot [``45 + j`` to ``44 + j``], to the engine that serves survivor ``j``
-``symbol``, ``symbol_valid``    ACS, traceback    one-cycle record in cycle 31 [54] of a busy slot (``symbol_record_t``)
-``free_position[t][6:0]``       traceback, sched  the tag's first position whose word is still in use
-``request_room``                traceback, sched  the traceback request queue has three free entries
-``d[27:0]``                     engine, recip     ``d`` of ``b`` for each survivor, from cycle 109 to cycle 108 of the next slot [first from 132, second from 204, each to the same cycle of the next slot]
-``recip_valid``, ``recip_survivor``, ``recip_g``, ``recip_saturated``  recip, engines  one result per cycle, taken for the survivor it names, all before the slot ends
-``saturated``                   engine, regs      one-cycle event: an ``e``, ``h`` or ``P`` clamp changed a value in a busy update; the OR of all engines is registered once in the top before STATUS
-=============================== ================= ===============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - signal
+     - from, to
+     - timing and meaning
+   * - ``slot_cycle[8:0]``
+     - scheduler, all
+     - the current slot cycle, 0 to 159 [0 to 319]
+   * - ``desc_u``, ``desc_b``
+     - scheduler, all
+     - slot descriptors (``slot_desc_t``) of ``u`` and ``b``, change when ``slot_cycle`` is 0
+   * - ``desc_v``
+     - scheduler, all
+     - descriptor of ``v``, valid from cycle 26 of the slot to its end
+   * - ``engines_run``
+     - scheduler, gates
+     - clock enable of the engines, see `Units`_
+   * - ``pop``, ``pop_tag``
+     - scheduler, input
+     - one-cycle request in cycle 12 for the head sample of a tag
+   * - ``sample``, ``sample_valid``
+     - input, scheduler
+     - the popped sample, at most eight cycles after ``pop``
+   * - ``queue_nonempty[3:0]``
+     - input, scheduler
+     - a tag's queue holds a sample
+   * - ``metric[15:0]``
+     - engine, ACS
+     - ``B_sj`` in cycle ``20 + j`` [first survivor ``20 + j``, second ``43 + j``]
+   * - ``winner[j][2:0]``
+     - ACS, engines
+     - ``w_j`` from cycle ``22 + j`` to cycle ``21 + j`` of the next slot [``45 + j`` to ``44 + j``], to the engine that serves survivor ``j``
+   * - ``symbol``, ``symbol_valid``
+     - ACS, traceback
+     - one-cycle record in cycle 31 [54] of a busy slot (``symbol_record_t``)
+   * - ``free_position[t][6:0]``
+     - traceback, sched
+     - the tag's first position whose word is still in use
+   * - ``request_room``
+     - traceback, sched
+     - the traceback request queue has three free entries
+   * - ``d[27:0]``
+     - engine, recip
+     - ``d`` of ``b`` for each survivor, from cycle 109 to cycle 108 of the next slot [first from 132, second from 204, each to the same cycle of the next slot]
+   * - ``recip_valid``, ``recip_survivor``, ``recip_g``, ``recip_saturated``
+     - recip, engines
+     - one result per cycle, taken for the survivor it names, all before the slot ends
+   * - ``saturated``
+     - engine, regs
+     - one-cycle event: an ``e``, ``h`` or ``P`` clamp changed a value in a busy update; the OR of all engines is registered once in the top before STATUS
 
 A slot descriptor holds, for its burst: ``busy``, ``tag``, ``first`` (the
 burst's first symbol), ``index`` (``n`` clamped at 7), ``position`` (``p``
@@ -554,3 +598,24 @@ The utilization is counted by the floorplan check
 (``scripts/check_floorplan.py``) on the floorplan stage's DEF. From here
 on, an RTL change needs a reason from a report, a review or a failing test,
 given in its commit message.
+
+Revisions
+---------
+
+Two revisions of the block ship. The respin is a metal-only change of the
+base revision's routed database: the layers below Metal1, every placement
+and the clock tree are kept, and each change is built from at most 30 spare
+cells. Its RTL is the base RTL with the patches in ``eco/`` applied, which
+``make respin-rtl`` writes to ``build/respin``. The bit-exact model and the
+case generator take the revision as an option (``--revision``).
+
+=================== ==================================== ======================================
+behaviour           base                                 respin
+=================== ==================================== ======================================
+known-symbol flag   honoured while ``n`` is below the    honoured at every symbol
+                    burst's preamble length
+STATUS bit 2        reserved, reads 0                    RECIP_SATURATED, sticky, write 1 to clear
+=================== ==================================== ======================================
+
+Ports, the other registers, the slot schedule and the arithmetic are the
+same in both revisions.

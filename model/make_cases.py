@@ -28,8 +28,14 @@ CHANNEL_F = (4.35, cmath.rect(0.88, cmath.pi / 4), 0.0, 0.0, 0.0, 0.0, 0.0, 0.0)
 CHANNEL_G = (5.6, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0)
 DIAGONAL = (1, 3, 5, 7)
 
-# cases whose bursts are meant to clamp
-SATURATING = ("sequence",)
+# cases whose bursts are meant to clamp, and those whose reciprocal is meant to saturate
+SATURATING = ("sequence", "recip_saturation")
+RECIPROCAL_SATURATING = ("recip_saturation",)
+
+# cases that only the respin revision decides as written; a base case that the respin decides
+# differently also gets a respin twin, NAME_respin, with the same samples and registers
+RESPIN_CASES = ("known_data", "recip_saturation")
+TWIN_SUFFIX = "_respin"
 
 README = "README.rst"
 
@@ -206,6 +212,29 @@ def case_sequence():
         "LAMBDA 15 (acts as 10)"
 
 
+def case_known_data():
+    # probes on data symbols, one of them on the first symbol after the preamble
+    trained = Burst(1, 72, CHANNEL_B, 12, 1200, 16)
+    for n in (15, 16, 23, 30, 37, 44, 51, 58, 65):
+        trained.known[n] = (trained.symbols[n] + 5 * ((n + 1) % 2)) % 8
+    blind = Burst(2, 40, CHANNEL_C, 18, 1201)
+    for n in range(0, 40, 6):
+        blind.known[n] = (blind.symbols[n] + 2) % 8
+    words = interleave([trained.words(), blind.words()], [0, 10])
+    return registers(6, preambles=(0, 16, 0, 0)), words, [trained, blind], \
+        "PREAMBLE1 16 with right and wrong probes on data symbols from symbol 16 on; tag 2 blind " \
+        "with wrong probes from its first symbol"
+
+
+def case_recip_saturation():
+    # With delta near 32 and LAMBDA 3 the clamped matrix words lose positive definiteness, and from
+    # symbol 11 on x^H P x is negative enough to take d to 0.5 or below.
+    generator = random.Random(1108)
+    words = [random_word(generator, 0, n == 0, n == 15) for n in range(16)]
+    return registers(3, 0x7FFFFF), words, [], \
+        "blind random burst on tag 0, LAMBDA 3 and DELTA 32, whose reciprocal saturates from symbol 11 to its end"
+
+
 CASES = {
     "workload": case_workload,
     "multipath": case_multipath,
@@ -217,18 +246,28 @@ CASES = {
     "same_tag": case_same_tag,
     "short_bursts": case_short_bursts,
     "sequence": case_sequence,
+    "known_data": case_known_data,
+    "recip_saturation": case_recip_saturation,
 }
 
 
-def build_case(name):
+def case_revision(name):
+    return "respin" if name in RESPIN_CASES else "base"
+
+
+def build_case(name, revision=None):
     writes, words, bursts, description = CASES[name]()
-    stream = model.SampleStream()
+    revision = revision or case_revision(name)
+    stream = model.SampleStream(revision=revision)
     for address, data in writes:
         stream.write(address, data)
     for word in words:
         stream.accept(word)
     if stream.data_saturated != (name in SATURATING):
         raise ValueError(f"case {name} {'does not saturate' if name in SATURATING else 'saturates'}")
+    if stream.recip_saturated != (name in RECIPROCAL_SATURATING):
+        raise ValueError(f"case {name} {'does not saturate' if name in RECIPROCAL_SATURATING else 'saturates'}"
+                         " the reciprocal")
     if any(burst is not None for burst in stream.open):
         raise ValueError(f"case {name} leaves a burst open")
     beats = stream.beats_by_tag()
@@ -241,7 +280,17 @@ def build_case(name):
         "beats": beats,
         "expect": expect,
         "stream": stream,
+        "revision": revision,
     }
+
+
+def respin_twin(name, case):
+    """The respin revision of a base case, or None where it decides the case the same way."""
+    twin = build_case(name, "respin")
+    if twin["beats"] == case["beats"] and twin["expect"] == case["expect"]:
+        return None
+    twin["description"] = f"``{name}`` as the respin decides it"
+    return twin
 
 
 def write_lines(path, comment, lines):
@@ -259,16 +308,18 @@ def write_case(folder, name, case):
                 [f"{word:08x}" for word in case["beats"]])
     write_lines(os.path.join(folder, "regs.hex"), f"{name}: register writes, address and data",
                 [f"{address:03x}{data:08x}" for address, data in case["writes"]])
+    status_bits = "STATUS[2:0]" if case["revision"] == "respin" else "STATUS[1:0]"
     write_lines(os.path.join(folder, "expect.hex"),
-                f"{name}: samples, beats, writes, COUNT_SYMBOLS, COUNT_DROPPED, STATUS[1:0]",
+                f"{name}: samples, beats, writes, COUNT_SYMBOLS, COUNT_DROPPED, {status_bits}",
                 [f"{value:08x}" for value in case["expect"]])
 
 
 def write_readme(path, cases):
-    rows = [("case", "samples", "beats", "dropped", "status", "content")]
+    rows = [("case", "revision", "samples", "beats", "dropped", "status", "content")]
     for name, case in cases.items():
         samples, beats, _, _, dropped, status = case["expect"]
-        rows.append((name, str(samples), str(beats), str(dropped), str(status), case["description"]))
+        rows.append((name, case["revision"], str(samples), str(beats), str(dropped), str(status),
+                     case["description"]))
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     rule = " ".join("=" * width for width in widths)
     table = [rule, " ".join(text.ljust(width) for text, width in zip(rows[0], widths)).rstrip(), rule]
@@ -299,11 +350,22 @@ samples.hex sample presented at the port, in order, 10 digits of ``smp_data[39:0
 beats.hex   expected decision beat, 8 digits of ``dec_data[31:0]``, grouped by tag
 regs.hex    register write, 11 digits: 12-bit address, then 32-bit data
 expect.hex  samples, beats, register writes, COUNT_SYMBOLS, COUNT_DROPPED and
-            STATUS[1:0] (SEQUENCE_ERROR in bit 0, DATA_SATURATED in bit 1)
+            STATUS[1:0] (SEQUENCE_ERROR in bit 0, DATA_SATURATED in bit 1), or
+            STATUS[2:0] for a respin case (RECIP_SATURATED in bit 2)
 =========== ======================================================================
 
 The beats of one tag are in release order. The order between tags is not
 fixed by the design, so a bench must compare each tag on its own.
+
+A case is modelled with the base revision unless its revision column says
+respin. The respin honours a known symbol at every symbol of a burst and
+reports the reciprocal's saturation in STATUS bit 2. A base case that the
+respin decides differently is written a second time, under its name with
+``_respin`` appended, with the same samples and registers and the respin's
+beats and expectations. The respin testbench takes that folder in place of
+the base one. A single case can be generated for either revision::
+
+    python3 model/make_cases.py --revision respin --output build/cases known
 
 A blind burst has no honoured known symbol. Its survivors then stay close to
 rotations of one another and its path metrics tie often, so its decisions
@@ -327,11 +389,16 @@ sets it.
         handle.write(text)
 
 
-def generate(output, names=None):
+def generate(output, names=None, revision=None):
     cases = {}
     for name in names or CASES:
-        cases[name] = build_case(name)
+        cases[name] = build_case(name, revision)
         write_case(os.path.join(output, name), name, cases[name])
+        if names is None and cases[name]["revision"] == "base":
+            twin = respin_twin(name, cases[name])
+            if twin is not None:
+                cases[name + TWIN_SUFFIX] = twin
+                write_case(os.path.join(output, name + TWIN_SUFFIX), name + TWIN_SUFFIX, twin)
     if names is None:
         write_readme(os.path.join(output, README), cases)
     return cases
@@ -341,13 +408,17 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Generate the bench cases from the bit-exact model.")
     parser.add_argument("--output", default=os.path.join(root, "tests", "cases"), help="folder for the cases")
+    parser.add_argument("--revision", choices=model.REVISIONS,
+                        help="model the named cases with this revision instead of their own")
     parser.add_argument("names", nargs="*", help="cases to generate, all by default")
     arguments = parser.parse_args()
     unknown = [name for name in arguments.names if name not in CASES]
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")
+    if arguments.revision and not arguments.names:
+        parser.error("--revision needs the names of the cases")
 
-    cases = generate(arguments.output, arguments.names or None)
+    cases = generate(arguments.output, arguments.names or None, arguments.revision)
     for name, case in cases.items():
         samples, beats, _, symbols, dropped, status = case["expect"]
         print(f"{name:13s} samples {samples:4d} symbols {symbols:4d} dropped {dropped} beats {beats:3d} status {status}")

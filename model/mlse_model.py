@@ -40,6 +40,10 @@ PREAMBLE_MASK = (1 << 10) - 1
 RESET_LAMBDA = 6
 RESET_DELTA = 0x100000
 
+# the base honours a known symbol only inside the preamble, the metal-only respin at every symbol
+# and reports the reciprocal's saturation in STATUS bit 2
+REVISIONS = ("base", "respin")
+
 REG_CONTROL = 0x004
 REG_LAMBDA = 0x008
 REG_DELTA = 0x00C
@@ -341,8 +345,11 @@ def decisions_by_tag(beats):
 class BurstEqualizer:
     """Survivors, path metrics and winner memory of one burst."""
 
-    def __init__(self, tag=0, shift=RESET_LAMBDA, delta=RESET_DELTA, preamble=0, trace=None):
+    def __init__(self, tag=0, shift=RESET_LAMBDA, delta=RESET_DELTA, preamble=0, trace=None, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
         self.tag = tag
+        self.revision = revision
         self.shift = shift
         self.delta = delta
         self.preamble = preamble
@@ -363,7 +370,7 @@ class BurstEqualizer:
         if shift is not None:
             self.shift = shift
         n = self.n
-        known_qualified = known and n < self.preamble
+        known_qualified = known and (self.revision == "respin" or n < self.preamble)
 
         metrics, tails = branch_metrics(r, self.taps, self.histories, n)
         path_metrics, winners, best, selected = add_compare_select(
@@ -416,9 +423,9 @@ class BurstEqualizer:
         return beats
 
 
-def equalize_burst(samples, shift=RESET_LAMBDA, delta=RESET_DELTA, preamble=0, tag=0, trace=None):
+def equalize_burst(samples, shift=RESET_LAMBDA, delta=RESET_DELTA, preamble=0, tag=0, trace=None, revision="base"):
     """Beats of a whole burst of (I, Q, known, known_value) samples, the last with the end marker."""
-    burst = BurstEqualizer(tag, shift, delta, preamble, trace)
+    burst = BurstEqualizer(tag, shift, delta, preamble, trace, revision)
     beats = []
     for index, (sample_i, sample_q, known, known_value) in enumerate(samples):
         beats += burst.equalize((sample_i, sample_q), known, known_value, index == len(samples) - 1)
@@ -453,7 +460,10 @@ def unpack_sample(word):
 class SampleStream:
     """Accepted samples in order, with the registers, burst rules and counters."""
 
-    def __init__(self, trace=None):
+    def __init__(self, trace=None, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.registers = {REG_CONTROL: 0, REG_LAMBDA: RESET_LAMBDA, REG_DELTA: RESET_DELTA}
         for address in REG_PREAMBLE:
             self.registers[address] = 0
@@ -465,6 +475,7 @@ class SampleStream:
         self.count_dropped = 0
         self.sequence_error = False
         self.data_saturated = False
+        self.recip_saturated = False
 
     def write(self, address, data):
         address &= 0xFFC
@@ -496,6 +507,7 @@ class SampleStream:
                 self.registers[REG_DELTA],
                 self.registers[REG_PREAMBLE[tag]] & PREAMBLE_MASK,
                 self.trace,
+                self.revision,
             )
             self.open[tag] = burst
         beats = burst.equalize((sample["i"], sample["q"]), sample["known"], sample["value"], sample["end"],
@@ -504,12 +516,16 @@ class SampleStream:
         self.count_symbols += 1
         self.beats += beats
         self.data_saturated |= burst.saturated
+        self.recip_saturated |= burst.recip_saturated
         if sample["end"]:
             self.open[tag] = None
         return beats
 
     def status(self):
-        return int(self.sequence_error) | (int(self.data_saturated) << 1)
+        value = int(self.sequence_error) | (int(self.data_saturated) << 1)
+        if self.revision == "respin":
+            value |= int(self.recip_saturated) << 2
+        return value
 
     def beats_by_tag(self):
         return sorted(self.beats, key=lambda word: (word >> 24) & 3)
@@ -527,8 +543,8 @@ def read_hex(path):
     return words
 
 
-def run_case(folder, trace=None):
-    stream = SampleStream(trace)
+def run_case(folder, trace=None, revision="base"):
+    stream = SampleStream(trace, revision)
     for word in read_hex(os.path.join(folder, "regs.hex")):
         stream.write(word >> 32, word & 0xFFFFFFFF)
     for word in read_hex(os.path.join(folder, "samples.hex")):
@@ -536,9 +552,9 @@ def run_case(folder, trace=None):
     return stream
 
 
-def check_case(folder):
+def check_case(folder, revision="base"):
     """Differences between a case folder's expected files and the model."""
-    stream = run_case(folder)
+    stream = run_case(folder, revision=revision)
     samples = read_hex(os.path.join(folder, "samples.hex"))
     registers = read_hex(os.path.join(folder, "regs.hex"))
     beats = read_hex(os.path.join(folder, "beats.hex"))
@@ -602,19 +618,20 @@ def main():
     parser.add_argument("case", help="folder with regs.hex and samples.hex")
     parser.add_argument("--trace", help="write a per-symbol trace to this file")
     parser.add_argument("--check", action="store_true", help="compare with the folder's beats.hex and expect.hex")
+    parser.add_argument("--revision", choices=REVISIONS, default="base", help="design revision to model")
     arguments = parser.parse_args()
 
     if arguments.trace:
         with open(arguments.trace, "w") as handle:
-            stream = run_case(arguments.case, TraceWriter(handle))
+            stream = run_case(arguments.case, TraceWriter(handle), arguments.revision)
     else:
-        stream = run_case(arguments.case)
+        stream = run_case(arguments.case, revision=arguments.revision)
     print(f"symbols {stream.count_symbols} dropped {stream.count_dropped} "
           f"beats {len(stream.beats)} status {stream.status()}")
 
     if not arguments.check:
         return 0
-    problems = check_case(arguments.case)
+    problems = check_case(arguments.case, arguments.revision)
     for problem in problems:
         print(problem)
     print("match" if not problems else "mismatch")

@@ -13,6 +13,7 @@ import make_cases  # noqa: E402
 import mlse_model as model  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
+TWINS = sorted(name for name in os.listdir(CASES) if name.endswith(make_cases.TWIN_SUFFIX))
 SHORT_LENGTHS = (1, 5, 8, 9, 31, 32, 33, 39, 40, 47)
 
 # fixed point against float on the noisy case
@@ -28,8 +29,8 @@ def tap_error(taps, channel):
     return max(abs(value - coefficient.conjugate()) for value, coefficient in zip(tap_values(taps), channel))
 
 
-def run_stream(writes, words):
-    stream = model.SampleStream()
+def run_stream(writes, words, revision="base"):
+    stream = model.SampleStream(revision=revision)
     for address, data in writes:
         stream.write(address, data)
     for word in words:
@@ -324,16 +325,124 @@ def test_same_tag_second_burst_starts_from_zeros():
     assert beats == case["beats"]
 
 
+# revisions
+
+def probe_positions(case, tag):
+    """Symbol index and value of every flagged sample of a tag's burst."""
+    probes = {}
+    n = 0
+    for word in case["words"]:
+        sample = model.unpack_sample(word)
+        if sample["tag"] != tag:
+            continue
+        if sample["known"]:
+            probes[n] = sample["value"]
+        n += 1
+    return probes
+
+
+def strip_data_probes(case, preambles):
+    """The case's samples with the known flag removed from every symbol past its burst's preamble."""
+    counts = [0] * model.BURSTS
+    words = []
+    for word in case["words"]:
+        sample = model.unpack_sample(word)
+        n = counts[sample["tag"]]
+        counts[sample["tag"]] += 1
+        if n >= preambles[sample["tag"]]:
+            word &= ~(0xF << 36)
+        words.append(word)
+    return words
+
+
+def test_data_probe_is_honoured_only_in_respin():
+    case = make_cases.build_case("known_data")
+    preambles = (0, 16, 0, 0)
+    base = run_stream(case["writes"], case["words"], "base")
+    respin = run_stream(case["writes"], case["words"], "respin")
+    assert respin.beats_by_tag() == case["beats"]
+    assert base.beats_by_tag() != respin.beats_by_tag()
+    assert base.beats_by_tag() == run_stream(case["writes"], strip_data_probes(case, preambles), "base").beats_by_tag()
+    for tag in (1, 2):
+        truth = next(burst for burst in case["bursts"] if burst.tag == tag).symbols
+        respin_decisions = model.decisions_by_tag(respin.beats)[tag]
+        probes = probe_positions(case, tag)
+        assert all(respin_decisions[n] == value for n, value in probes.items()), tag
+        assert sum(value != truth[n] for n, value in probes.items() if n >= preambles[tag]) >= 3
+    assert probe_positions(case, 1)[preambles[1]] != next(burst for burst in case["bursts"] if burst.tag == 1).symbols[16]
+
+
+def test_preamble_probes_decide_alike_in_both_revisions():
+    for name in ("workload", "multipath", "one_burst"):
+        case = make_cases.build_case(name)
+        respin = run_stream(case["writes"], case["words"], "respin")
+        assert respin.beats_by_tag() == case["beats"], name
+        assert make_cases.respin_twin(name, case) is None
+
+
+def test_known_case_needs_a_respin_twin():
+    case = make_cases.build_case("known")
+    twin = make_cases.respin_twin("known", case)
+    assert twin is not None and twin["beats"] != case["beats"]
+    assert TWINS == ["known" + make_cases.TWIN_SUFFIX]
+
+
+def test_reciprocal_saturates_at_half():
+    assert model.reciprocal(model.RECIPROCAL_LIMIT) == (model.RECIPROCAL_SATURATED, True)
+    assert model.reciprocal(model.RECIPROCAL_LIMIT + 1) == ((1 << 34) // (model.RECIPROCAL_LIMIT + 1), False)
+    assert model.reciprocal(0) == (model.RECIPROCAL_SATURATED, True)
+
+
+def test_reciprocal_saturation_sets_status_bit_2_only_in_respin():
+    case = make_cases.build_case("recip_saturation")
+    base = run_stream(case["writes"], case["words"], "base")
+    respin = run_stream(case["writes"], case["words"], "respin")
+    assert base.recip_saturated and respin.recip_saturated
+    assert (base.status(), respin.status()) == (2, 6)
+    assert base.beats_by_tag() == respin.beats_by_tag() == case["beats"]
+
+    # the flag is sticky over a following burst that leaves d above a half
+    after = make_cases.build_case("multipath")
+    for word in after["words"]:
+        respin.accept(word)
+    assert respin.status() == 6
+
+    # with the reset delta the same samples keep d above a half
+    writes = [(address, model.RESET_DELTA if address == model.REG_DELTA else data) for address, data in case["writes"]]
+    assert run_stream(writes, case["words"], "respin").status() & 4 == 0
+
+
+def test_saturating_symbols_reach_the_end_of_the_burst(monkeypatch):
+    case = make_cases.build_case("recip_saturation")
+    original = model.reciprocal
+    flags = []
+    monkeypatch.setattr(model, "reciprocal", lambda d: (flags.append(d <= model.RECIPROCAL_LIMIT), original(d))[1])
+    run_stream(case["writes"], case["words"], "respin")
+    per_symbol = [sum(flags[n:n + model.STATES]) for n in range(0, len(flags), model.STATES)]
+    assert per_symbol[:11] == [0] * 11
+    assert per_symbol[11] > 0 and per_symbol[-1] == model.STATES
+
+
+def test_unknown_revision_is_refused():
+    with pytest.raises(ValueError):
+        model.SampleStream(revision="metal")
+    with pytest.raises(ValueError):
+        model.BurstEqualizer(revision="metal")
+
+
 # case files
 
 def test_cases_are_current(regenerated):
     assert tree_differences(CASES, str(regenerated)) == []
 
 
-@pytest.mark.parametrize("name", sorted(make_cases.CASES))
+@pytest.mark.parametrize("name", sorted(make_cases.CASES) + TWINS)
 def test_case_files_match_model(name):
     folder = os.path.join(CASES, name)
-    assert model.check_case(folder) == []
+    revision = "respin" if name in TWINS else make_cases.case_revision(name)
+    assert model.check_case(folder, revision) == []
+    if name in TWINS or revision == "respin":
+        assert model.check_case(folder, "base") != []
     expected = model.read_hex(os.path.join(folder, "expect.hex"))
     assert len(expected) == 6
     assert expected[1] == len(model.read_hex(os.path.join(folder, "beats.hex")))
