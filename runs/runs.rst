@@ -26,10 +26,11 @@ sign-8  sign-off slack of route-8    slack only        +0.285   0       +0.047  
 sign-8  whole run on route-8         whole run         +0.285   0       +0.047  --        4     2.873
 route-9 rows cut 4 um from memories GDS               +0.307   0       +0.072  0         0     2.905
 sign-9  sign-off checks of route-9   slack, electrical -0.109   -1.127  --      --        --    --
+drc-9   DRC of route-9               DRC only          --       --      --      --        0     --
 ======= ============================ ================= ======== ======= ======= ========= ===== ======
 
 The DRC column counts router markers in the route rows and the IHP deck's
-markers in the sign-off rows. Routes 1 to 6 are described in
+markers in the sign-off rows. The n-well spacing fix is in ``drc_nwell.rst``. Routes 1 to 6 are described in
 ``route.rst``, the sign-off runs in ``signoff.rst``, the first synthesis
 and the engine count in ``synthesis.rst``, and the mutation runs in
 ``mutants.rst``.
