@@ -13,8 +13,3 @@ proc lead_clock_pins {pins lead} {
 proc clock_tree_options {skew} {
   return [list -max_skew $skew -no_inverters -latency_as_skew]
 }
-
-# parasitics go straight to the timer, without a SPEF file
-proc time_extracted {} {
-  extract_parasitics -for_timing -ext_model_file $::rcx_rules
-}

@@ -1,4 +1,5 @@
-SIM_BUILD   ?= build/tb
+SIM_ENGINES ?=
+SIM_BUILD   ?= build/tb$(if $(SIM_ENGINES),_e$(SIM_ENGINES))
 SIM_THREADS ?= 3
 SIM_SEED    ?= 1
 SIM_PERIOD  ?= 8
@@ -25,10 +26,13 @@ TB_FILES := tb/peridot_mlse_tb_port_check.sv tb/peridot_mlse_tb_apb_check.sv tb/
 SIM_SOURCES = $(KIT_FILES) $(RTL_FILES) $(TB_FILES)
 SIM_PLUSARGS = +cases=$(SIM_CASES) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD)
 
-VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+# an engine count other than the package default; a build folder of its own keeps binaries apart
+SIM_DEFINES = $(if $(SIM_ENGINES),-DMLSE_ENGINES=$(SIM_ENGINES))
+
+VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -DFUNCTIONAL $(SIM_DEFINES) -Wno-fatal -Wno-lint -Wno-style \
   --top-module $(TB_TOP) --Mdir $(SIM_BUILD)/verilator --build-jobs $(SIM_THREADS) -o $(TB_TOP)
 
-POPPY_FLAGS ?= --top $(TB_TOP) --timescale 1ns/1ps -DFUNCTIONAL --threads 1 --build-threads $(SIM_THREADS) \
+POPPY_FLAGS ?= --top $(TB_TOP) --timescale 1ns/1ps -DFUNCTIONAL $(SIM_DEFINES) --threads 1 --build-threads $(SIM_THREADS) \
   --cache $(SIM_BUILD)/poppy --seed $(SIM_SEED)
 
 SIM_BINARY := $(SIM_BUILD)/verilator/$(TB_TOP)
@@ -45,7 +49,7 @@ else \
 fi
 endef
 
-.PHONY: sim-build sim-run sim-poppy sim-xcheck sim-clean
+.PHONY: sim-build sim-run sim-poppy sim-xcheck sim-clean bench-e8
 
 $(SIM_BINARY): $(SIM_SOURCES)
 	@mkdir -p $(SIM_BUILD)
@@ -87,6 +91,10 @@ sim-xcheck:
 
 sim-clean:
 	rm -rf $(SIM_BUILD)/verilator $(SIM_BUILD)/poppy $(SIM_BUILD)/logs
+
+# every run at eight engines
+bench-e8:
+	$(MAKE) --no-print-directory sim-run SIM_ENGINES=8
 
 # unit testbenches; their four-state runs take the simulator's command line from here
 UNIT_SIMULATOR ?= poppy sim

@@ -42,12 +42,13 @@ set_register_policy keep
 set_keep_registers
 
 # the units keep their names and borders, so that the report and the layout's guides find their cells.
-# Every engine is a variant of its own, by its index. The multiply-accumulate inside an engine is flattened
+# Every engine is a variant of its own, by its index (names beyond ENGINES match nothing and are passed
+# over). The multiply-accumulate inside an engine is flattened
 # for timing, and the apb bridge and the registers so that the crossing constraints find their registers
 # under the flat names of the layout.
 set units {u_acs u_reciprocal u_scheduler u_traceback u_input_buffer}
 for {set engine 0} {$engine < 8} {incr engine} {
-  lappend units g_survivor\[$engine\].u_engine
+  lappend units g_engine\[$engine\].u_engine
 }
 set_keep_hierarchy -as_named [lmap unit $units { string cat $unit /cell }]
 

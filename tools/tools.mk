@@ -71,17 +71,19 @@ equiv: $(SYNTH_NETLIST)
 # equivalence of the layout's last netlist with the rtl, in function mode: scan_en and scan_mode
 # held at 0, and the scan outputs, which the rtl ties low, taken off both designs
 LAYOUT_NETLIST ?= build/flow/final.v
-EQUIV_LAYOUT_DIR = $(realpath build)/equiv_layout
+LAYOUT_RTL_FILES ?= $(RTL_FILES)
+LAYOUT_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_LAYOUT_DIR ?= $(realpath build)/equiv_layout
 
 .PHONY: equiv-layout
 equiv-layout: $(LAYOUT_NETLIST)
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	$(SYNTH) ref --top $(TOP) --all-boxes --remove-port scan_out $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_LAYOUT_DIR)/in/ref.v \
-		--findings $(EQUIV_LAYOUT_DIR)/in/ref.found $(RTL_FILES) > $(EQUIV_LAYOUT_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_LAYOUT_DIR)/ref.log; exit 1; }
+		--findings $(EQUIV_LAYOUT_DIR)/in/ref.found $(LAYOUT_RTL_FILES) > $(EQUIV_LAYOUT_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_LAYOUT_DIR)/ref.log; exit 1; }
 	python3 -c 'import re,sys; s=open(sys.argv[1]).read(); s=re.sub(r"^\s*scan_out,\n", "", s, count=1, flags=re.M); s=s.replace("output [7:0] scan_out;", "wire [7:0] scan_out;", 1); open(sys.argv[2], "w").write(s)' \
 		$(LAYOUT_NETLIST) $(EQUIV_LAYOUT_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_LAYOUT_DIR)/in/stages
+	cp -r $(LAYOUT_HINTS) $(EQUIV_LAYOUT_DIR)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -103,3 +105,51 @@ equiv-layout: $(LAYOUT_NETLIST)
 		"report_json: report.json" \
 		"log_file: equiv.log" > $(EQUIV_LAYOUT_DIR)/job.yaml
 	cd $(EQUIV_LAYOUT_DIR) && $(EQUIV) --config job.yaml
+
+# metal-only respin: synthesis of the patched rtl for sign-off, and equivalence of the respin's netlist
+# with that rtl in two proofs. The checker finds no partner for spare flops that now hold rtl registers
+# when it starts from the rtl (no answer after 3,100 s), so the patched synthesis is proved equal to the
+# rtl, and the respin netlist equal to that synthesis, register by register in function mode.
+RESPIN_RTL_DIR ?= build/respin/rtl
+RESPIN_RTL_FILES = $(addprefix $(RESPIN_RTL_DIR)/,$(notdir $(RTL_FILES)))
+RESPIN_SYNTH_DIR ?= build/respin/synth
+RESPIN_NETLIST ?= build/respin/flow/final.v
+EQUIV_RESPIN_DIR ?= $(realpath build)/respin/equiv
+
+$(RESPIN_SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RESPIN_RTL_FILES) $(SYNTH_SDC)
+	mkdir -p $(RESPIN_SYNTH_DIR)
+	$(SYNTH) --run-record $(RESPIN_SYNTH_DIR)/run.json tools/synth.tcl $(RESPIN_SYNTH_DIR) $(TOOL_THREADS) "$(SYNTH_SDC)" $(RESPIN_RTL_FILES) \
+		> $(RESPIN_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(RESPIN_SYNTH_DIR)/synth.log; exit 1; }
+
+.PHONY: respin-synth equiv-respin
+respin-synth: $(RESPIN_SYNTH_DIR)/$(TOP).v
+
+equiv-respin: $(RESPIN_NETLIST) $(RESPIN_SYNTH_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory -o $(RESPIN_SYNTH_DIR)/$(TOP).v equiv SYNTH_DIR=$(RESPIN_SYNTH_DIR) \
+		RTL_FILES="$(RESPIN_RTL_FILES)" EQUIV_DIR=$(EQUIV_RESPIN_DIR)/synthesis
+	rm -rf $(EQUIV_RESPIN_DIR)/layout
+	mkdir -p $(EQUIV_RESPIN_DIR)/layout/in
+	for design in synthesis layout; do \
+	  netlist=$$([ $$design = synthesis ] && echo $(RESPIN_SYNTH_DIR)/$(TOP).v || echo $(RESPIN_NETLIST)); \
+	  python3 -c 'import re,sys; s=open(sys.argv[1]).read(); s=re.sub(r", scan_out\);", ");", s, count=1); s=re.sub(r"^\s*scan_out,\n", "", s, count=1, flags=re.M); s=s.replace("output [7:0] scan_out;", "wire [7:0] scan_out;", 1); open(sys.argv[2], "w").write(s)' \
+	    $$netlist $(EQUIV_RESPIN_DIR)/layout/in/$$design.v; \
+	done
+	cp $(EQUIV_RESPIN_DIR)/synthesis/in/ref.v.boxes $(EQUIV_RESPIN_DIR)/layout/in/
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/synthesis.v', 'in/ref.v.boxes']" \
+		"  - ['in/layout.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: $(TOP)" \
+		"verilog_design2_top: $(TOP)" \
+		"liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(SLOW_LIBS)))']" \
+		"mode: replace" \
+		"clock: [clk, apb_pclk]" \
+		"reset: {rst_n: 0, apb_presetn: 0}" \
+		"reset_cycles: 4" \
+		"constants: {scan_en: 0, scan_mode: 0}" \
+		"control_rule: off" \
+		"threads: $(TOOL_THREADS)" \
+		"budget_wall_s: 3600" \
+		"report_json: report.json" \
+		"log_file: equiv.log" > $(EQUIV_RESPIN_DIR)/layout/job.yaml
+	cd $(EQUIV_RESPIN_DIR)/layout && $(EQUIV) --config job.yaml
