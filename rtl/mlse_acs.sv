@@ -3,12 +3,13 @@ module mlse_acs
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
-  input  logic [7:0]                          slot_cycle,
+  input  logic [8:0]                          slot_cycle,
   input  slot_desc_t                          desc_b,
   input  logic [ENGINES-1:0][METRIC_BITS-1:0] metric,
 
-  output logic [ENGINES-1:0][2:0]             winner,
+  output logic [SURVIVORS-1:0][2:0]           winner,
   output symbol_record_t                      symbol,
   output logic                                symbol_valid
 );
@@ -40,9 +41,9 @@ module mlse_acs
       track_state_q <= '0;
     end else begin
       for (int j = 0; j < STATES; j++) begin
-        select_q[j] <= desc_b.busy & (slot_cycle == 8'(CYCLE_METRIC_OUT + j));
+        select_q[j] <= desc_b.busy & (slot_cycle == 9'(CYCLE_SELECT - 1 + j));
       end
-      load_q        <= desc_b.busy & (slot_cycle == 8'(CYCLE_METRIC_OUT - 2));
+      load_q        <= desc_b.busy & (slot_cycle == 9'(CYCLE_SELECT - 3));
       track_q       <= |select_q;
       track_state_q <= select_q;
       close_q       <= track_state_q[STATES-1];
@@ -67,10 +68,49 @@ module mlse_acs
   end
 
   // input register
-  logic [ENGINES-1:0][METRIC_BITS-1:0] metric_q;
+  // Candidate s of every state is the metric of old survivor s. At four
+  // engines engine e sends the metrics of survivor 2e in cycles 20 to 27 and
+  // those of survivor 2e+1 in cycles 43 to 50. The first four of each state
+  // wait in a queue of eight that shifts as they arrive and as they leave, so
+  // that its head is the state whose second metrics arrive.
+  logic [SURVIVORS-1:0][METRIC_BITS-1:0] metric_q;
 
-  always_ff @(posedge clk) begin
-    metric_q <= metric;
+  if (ENGINE_SURVIVORS == 1) begin : g_direct
+    logic unused_scan_en;
+
+    assign unused_scan_en = scan_en;
+
+    always_ff @(posedge clk) begin
+      metric_q <= metric;
+    end
+  end else begin : g_paired
+    logic                                queue_shift;
+    logic                                queue_clk;
+    logic [ENGINES-1:0][METRIC_BITS-1:0] queue_q [STATES];
+
+    assign queue_shift = (slot_cycle >= 9'(CYCLE_METRIC_OUT) && slot_cycle < 9'(CYCLE_METRIC_OUT + STATES))
+                       || (slot_cycle >= 9'(CYCLE_METRIC_LAST) && slot_cycle < 9'(CYCLE_METRIC_LAST + STATES));
+
+    mlse_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_shift),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      for (int j = 0; j < STATES - 1; j++) begin
+        queue_q[j] <= queue_q[j+1];
+      end
+      queue_q[STATES-1] <= metric;
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        metric_q[2*e]   <= queue_q[0][e];
+        metric_q[2*e+1] <= metric[e];
+      end
+    end
   end
 
   // add

@@ -1,11 +1,17 @@
+`ifndef MLSE_ENGINES
+`define MLSE_ENGINES 4
+`endif
+
 package mlse_pkg;
 
   // sizes
-  localparam int ENGINES     = 8;
-  localparam int BURSTS      = 4;
-  localparam int TRACEBACK   = 32;
-  localparam int SLOT_CYCLES = 160;
-  localparam int SCAN_CHAINS = 8;
+  localparam int ENGINES          = `MLSE_ENGINES;
+  localparam int SURVIVORS        = 8;
+  localparam int ENGINE_SURVIVORS = SURVIVORS / ENGINES;
+  localparam int BURSTS           = 4;
+  localparam int TRACEBACK        = 32;
+  localparam int SLOT_CYCLES      = 1280 / ENGINES;
+  localparam int SCAN_CHAINS      = 8;
 
   // number formats, see the specification's format table
   localparam int SAMPLE_BITS = 16;
@@ -24,12 +30,34 @@ package mlse_pkg;
   localparam int WORD_H0      = 36;
   localparam int WORD_HISTORY = 44;
 
-  // slot program landmarks, in engine cycles
+  // slot program
+  // Phase starts are issue cycles of the eight-engine program. At four
+  // engines the metric block runs once for each of an engine's two
+  // survivors, and every later phase of a survivor keeps its eight-engine
+  // order at a fixed offset.
+  localparam int PAIRED = ENGINE_SURVIVORS - 1;
+
+  localparam int METRIC_BLOCK = 23;
+  localparam int START_E      = 23;
+  localparam int START_PI     = 33;
+  localparam int START_UPDATE = 106;
+
+  localparam int OFFSET_METRIC_SECOND = METRIC_BLOCK;
+  localparam int OFFSET_E_FIRST       = PAIRED * 23;
+  localparam int OFFSET_E_SECOND      = PAIRED * 177;
+  localparam int OFFSET_PI_FIRST      = PAIRED * 23;
+  localparam int OFFSET_PI_SECOND     = PAIRED * 95;
+  localparam int OFFSET_UPDATE_FIRST  = PAIRED * 102;
+  localparam int OFFSET_UPDATE_SECOND = PAIRED * 154;
+
+  // landmarks, in slot cycles
   localparam int CYCLE_COMMIT        = 12;
   localparam int CYCLE_METRIC_OUT    = 20;
-  localparam int CYCLE_SYMBOL_RECORD = 31;
-  localparam int CYCLE_D_VALID       = 109;
-  localparam int CYCLE_RECIP_REQUEST = 114;
+  localparam int CYCLE_METRIC_LAST   = CYCLE_METRIC_OUT + PAIRED * OFFSET_METRIC_SECOND;
+  localparam int CYCLE_SELECT        = CYCLE_METRIC_LAST + 1;
+  localparam int CYCLE_SYMBOL_RECORD = CYCLE_SELECT + 10;
+  localparam int CYCLE_D_VALID       = 109 + OFFSET_PI_FIRST;
+  localparam int CYCLE_RECIP_REQUEST = 114 + OFFSET_UPDATE_SECOND;
   localparam int RESULT_LATENCY      = 5;
   localparam int READ_LATENCY        = 5;
 

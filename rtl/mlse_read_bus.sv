@@ -1,12 +1,12 @@
 module mlse_read_bus
   import mlse_pkg::*;
 (
-  input  logic                     clk,
-  input  logic [ENGINES-1:0][47:0] pair_word,
-  output logic [ENGINES-1:0][47:0] bus_word
+  input  logic                       clk,
+  input  logic [SURVIVORS-1:0][47:0] pair_word,
+  output logic [SURVIVORS-1:0][47:0] bus_word
 );
 
-  logic [ENGINES-1:0][47:0] bus_word_q;
+  logic [SURVIVORS-1:0][47:0] bus_word_q;
 
   always_ff @(posedge clk) begin
     bus_word_q <= pair_word;

@@ -1,16 +1,16 @@
 module mlse_reciprocal
   import mlse_pkg::*;
 (
-  input  logic                           clk,
-  input  logic                           rst_n,
+  input  logic                             clk,
+  input  logic                             rst_n,
 
-  input  logic [7:0]                     slot_cycle,
-  input  logic [ENGINES-1:0][D_BITS-1:0] d,
+  input  logic [8:0]                       slot_cycle,
+  input  logic [SURVIVORS-1:0][D_BITS-1:0] d,
 
-  output logic                           recip_valid,
-  output logic [2:0]                     recip_engine,
-  output logic [G_BITS-1:0]              recip_g,
-  output logic                           recip_saturated
+  output logic                             recip_valid,
+  output logic [2:0]                       recip_survivor,
+  output logic [G_BITS-1:0]                recip_g,
+  output logic                             recip_saturated
 );
 
   // Restoring division of 2^34 by d. For d > 2^17 the quotient has 17 bits
@@ -31,14 +31,14 @@ module mlse_reciprocal
     return quotient_bit ? D_BITS'(doubled - {1'b0, divisor}) : D_BITS'(doubled);
   endfunction
 
-  // request: engine e in cycle 114 + e
-  logic [2:0]             take_engine;
+  // request: survivor i in cycle CYCLE_RECIP_REQUEST + i
+  logic [2:0]             take_survivor;
   value_t                 request_d;
   value_t                 request_remainder;
   logic [FIRST_STEPS-1:0] request_quotient;
 
-  assign take_engine = 3'(slot_cycle - 8'(CYCLE_RECIP_REQUEST));
-  assign request_d   = d[take_engine];
+  assign take_survivor = 3'(slot_cycle - 9'(CYCLE_RECIP_REQUEST));
+  assign request_d     = d[take_survivor];
 
   always_comb begin
     request_remainder = value_t'(1 << G_BITS);
@@ -99,7 +99,7 @@ module mlse_reciprocal
   // the largest g and raises recip_saturated.
   logic              saturated_next;
   logic              recip_valid_q;
-  logic [2:0]        recip_engine_q;
+  logic [2:0]        recip_survivor_q;
   logic [G_BITS-1:0] recip_g_q;
   logic              recip_saturated_q;
 
@@ -108,11 +108,11 @@ module mlse_reciprocal
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recip_valid_q     <= 1'b0;
-      recip_engine_q    <= '0;
+      recip_survivor_q  <= '0;
       recip_saturated_q <= 1'b0;
     end else begin
-      recip_valid_q     <= slot_cycle >= 8'(FIRST_OUT - 1) && slot_cycle < 8'(FIRST_OUT - 1 + ENGINES);
-      recip_engine_q    <= 3'(slot_cycle - 8'(FIRST_OUT - 1));
+      recip_valid_q     <= slot_cycle >= 9'(FIRST_OUT - 1) && slot_cycle < 9'(FIRST_OUT - 1 + SURVIVORS);
+      recip_survivor_q  <= 3'(slot_cycle - 9'(FIRST_OUT - 1));
       recip_saturated_q <= saturated_next;
     end
   end
@@ -122,7 +122,7 @@ module mlse_reciprocal
   end
 
   assign recip_valid     = recip_valid_q;
-  assign recip_engine    = recip_engine_q;
+  assign recip_survivor  = recip_survivor_q;
   assign recip_g         = recip_g_q;
   assign recip_saturated = recip_saturated_q;
 

@@ -17,7 +17,7 @@ module mlse_scheduler
   input  logic [BURSTS-1:0][6:0]  free_position,
   input  logic                    request_room,
 
-  output logic [7:0]              slot_cycle,
+  output logic [8:0]              slot_cycle,
   output slot_desc_t              desc_u,
   output slot_desc_t              desc_b,
   output slot_desc_t              desc_v,
@@ -30,12 +30,12 @@ module mlse_scheduler
 );
 
   // slot counter
-  logic [7:0] cycle_q;
+  logic [8:0] cycle_q;
   logic       slot_end;
   logic       decide;
 
-  assign slot_end = cycle_q == 8'(SLOT_CYCLES - 1);
-  assign decide   = cycle_q == 8'(CYCLE_COMMIT - 1);
+  assign slot_end = cycle_q == 9'(SLOT_CYCLES - 1);
+  assign decide   = cycle_q == 9'(CYCLE_COMMIT - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,7 +43,7 @@ module mlse_scheduler
     end else if (slot_end) begin
       cycle_q <= '0;
     end else begin
-      cycle_q <= cycle_q + 8'd1;
+      cycle_q <= cycle_q + 9'd1;
     end
   end
 
@@ -229,7 +229,7 @@ module mlse_scheduler
       equalized_q <= 1'b0;
       busy_q      <= 1'b0;
     end else begin
-      equalized_q <= desc_b_q.busy & (cycle_q == 8'(CYCLE_SYMBOL_RECORD - 1));
+      equalized_q <= desc_b_q.busy & (cycle_q == 9'(CYCLE_SYMBOL_RECORD - 1));
       busy_q      <= run_q | input_busy | traceback_busy;
     end
   end
@@ -254,7 +254,7 @@ module mlse_scheduler
   always_ff @(posedge clk) begin
     if (rst_n) begin
       sample_only_when_popped: assert (!sample_valid || sample_pending_q);
-      sample_before_cycle_26: assert (cycle_q != 8'd25 || !sample_pending_q);
+      sample_before_cycle_26: assert (cycle_q != 9'd25 || !sample_pending_q);
       sample_of_committed_tag: assert (!sample_valid || sample.tag == desc_v_q.tag);
       commit_three_slots_apart: assert (!(decide && commit)
                                         || !((desc_u_q.busy && desc_u_q.tag == commit_tag)

@@ -57,7 +57,7 @@ module peridot_mlse
   logic                           dropped;
   logic                           input_busy;
 
-  logic [7:0]                     slot_cycle;
+  logic [8:0]                     slot_cycle;
   slot_desc_t                     desc_u;
   slot_desc_t                     desc_b;
   slot_desc_t                     desc_v;
@@ -73,22 +73,22 @@ module peridot_mlse
   logic                           traceback_busy;
 
   logic [ENGINES-1:0][METRIC_BITS-1:0] metric;
-  logic [ENGINES-1:0][2:0]        winner;
-  logic [ENGINES-1:0][D_BITS-1:0] d;
+  logic [SURVIVORS-1:0][2:0]      winner;
+  logic [SURVIVORS-1:0][D_BITS-1:0] d;
   logic [ENGINES-1:0]             engine_saturated;
   logic                           saturated;
-  logic [ENGINES-1:0]             pair_read_enable;
-  logic [ENGINES-1:0]             pair_read_set;
-  logic [ENGINES-1:0][7:0]        pair_read_address;
-  logic [ENGINES-1:0]             pair_write_enable;
-  logic [ENGINES-1:0]             pair_write_set;
-  logic [ENGINES-1:0][7:0]        pair_write_address;
-  logic [ENGINES-1:0][47:0]       pair_write_data;
-  logic [ENGINES-1:0][47:0]       pair_word;
-  logic [ENGINES-1:0][47:0]       read_bus;
+  logic [ENGINES-1:0]             engine_read_enable;
+  logic [ENGINES-1:0]             engine_read_set;
+  logic [ENGINES-1:0][7:0]        engine_read_address;
+  logic [SURVIVORS-1:0]           pair_write_enable;
+  logic [ENGINES-1:0]             engine_write_set;
+  logic [ENGINES-1:0][7:0]        engine_write_address;
+  logic [ENGINES-1:0][47:0]       engine_write_data;
+  logic [SURVIVORS-1:0][47:0]     pair_word;
+  logic [SURVIVORS-1:0][47:0]     read_bus;
 
   logic                           recip_valid;
-  logic [2:0]                     recip_engine;
+  logic [2:0]                     recip_survivor;
   logic [G_BITS-1:0]              recip_g;
   logic                           recip_saturated;
 
@@ -198,46 +198,53 @@ module peridot_mlse
     .busy             (scheduler_busy)
   );
 
-  // survivor engines and their bank pairs
-  for (genvar s = 0; s < ENGINES; s++) begin : g_survivor
+  // survivor engines
+  // Engine e serves survivors e * ENGINE_SURVIVORS and up, and sequences
+  // their bank pairs with one read command and a write enable for each.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     mlse_engine #(
-      .ENGINE_INDEX (s)
+      .ENGINE_INDEX (e)
     ) u_engine (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .scan_en       (scan_en),
-      .engines_run   (engines_run),
-      .slot_cycle    (slot_cycle),
-      .desc_u        (desc_u),
-      .desc_b        (desc_b),
-      .desc_v        (desc_v),
-      .winner        (winner[s]),
-      .read_bus      (read_bus),
-      .recip_valid   (recip_valid),
-      .recip_engine  (recip_engine),
-      .recip_g       (recip_g),
-      .metric        (metric[s]),
-      .d             (d[s]),
-      .saturated     (engine_saturated[s]),
-      .read_enable   (pair_read_enable[s]),
-      .read_set      (pair_read_set[s]),
-      .read_address  (pair_read_address[s]),
-      .write_enable  (pair_write_enable[s]),
-      .write_set     (pair_write_set[s]),
-      .write_address (pair_write_address[s]),
-      .write_data    (pair_write_data[s])
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .engines_run    (engines_run),
+      .slot_cycle     (slot_cycle),
+      .desc_u         (desc_u),
+      .desc_b         (desc_b),
+      .desc_v         (desc_v),
+      .winner         (winner[e*ENGINE_SURVIVORS +: ENGINE_SURVIVORS]),
+      .read_bus       (read_bus),
+      .recip_valid    (recip_valid),
+      .recip_survivor (recip_survivor),
+      .recip_g        (recip_g),
+      .metric         (metric[e]),
+      .d              (d[e*ENGINE_SURVIVORS +: ENGINE_SURVIVORS]),
+      .saturated      (engine_saturated[e]),
+      .read_enable    (engine_read_enable[e]),
+      .read_set       (engine_read_set[e]),
+      .read_address   (engine_read_address[e]),
+      .write_enable   (pair_write_enable[e*ENGINE_SURVIVORS +: ENGINE_SURVIVORS]),
+      .write_set      (engine_write_set[e]),
+      .write_address  (engine_write_address[e]),
+      .write_data     (engine_write_data[e])
     );
+  end
+
+  // bank pairs, one a survivor
+  for (genvar s = 0; s < SURVIVORS; s++) begin : g_survivor
+    localparam int ENGINE = s / ENGINE_SURVIVORS;
 
     mlse_bank_pair u_bank_pair (
       .clk           (clk),
       .rst_n         (core_rst_n),
-      .read_enable   (pair_read_enable[s]),
-      .read_set      (pair_read_set[s]),
-      .read_address  (pair_read_address[s]),
+      .read_enable   (engine_read_enable[ENGINE]),
+      .read_set      (engine_read_set[ENGINE]),
+      .read_address  (engine_read_address[ENGINE]),
       .write_enable  (pair_write_enable[s]),
-      .write_set     (pair_write_set[s]),
-      .write_address (pair_write_address[s]),
-      .write_data    (pair_write_data[s]),
+      .write_set     (engine_write_set[ENGINE]),
+      .write_address (engine_write_address[ENGINE]),
+      .write_data    (engine_write_data[ENGINE]),
       .read_word     (pair_word[s])
     );
   end
@@ -265,7 +272,7 @@ module peridot_mlse
     .slot_cycle      (slot_cycle),
     .d               (d),
     .recip_valid     (recip_valid),
-    .recip_engine    (recip_engine),
+    .recip_survivor  (recip_survivor),
     .recip_g         (recip_g),
     .recip_saturated (recip_saturated)
   );
@@ -274,6 +281,7 @@ module peridot_mlse
   mlse_acs u_acs (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .slot_cycle   (slot_cycle),
     .desc_b       (desc_b),
     .metric       (metric),

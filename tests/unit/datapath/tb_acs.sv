@@ -10,16 +10,17 @@ module tb_acs;
 
   always #4 clk = ~clk;
 
-  logic [7:0]                          slot_cycle;
+  logic [8:0]                          slot_cycle;
   slot_desc_t                          desc_b;
   logic [ENGINES-1:0][METRIC_BITS-1:0] metric;
-  logic [ENGINES-1:0][2:0]             winner;
+  logic [SURVIVORS-1:0][2:0]           winner;
   symbol_record_t                      symbol;
   logic                                symbol_valid;
 
   mlse_acs dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .slot_cycle   (slot_cycle),
     .desc_b       (desc_b),
     .metric       (metric),
@@ -124,7 +125,7 @@ module tb_acs;
 
       // cycle that has just ended
       if (cycle == CYCLE_SYMBOL_RECORD) begin
-        check(symbol_valid == current.busy, "symbol_valid in cycle 31 differs from busy");
+        check(symbol_valid == current.busy, "symbol_valid in the record cycle differs from busy");
         if (current.busy) begin
           check(symbol.tag == current.tag && symbol.position == current.position
                 && symbol.last == current.last && symbol.release_due == current.release_due,
@@ -135,14 +136,14 @@ module tb_acs;
                 expected_best));
         end
       end else begin
-        check(!symbol_valid, "symbol_valid outside cycle 31");
+        check(!symbol_valid, "symbol_valid outside the record cycle");
       end
       for (int j = 0; j < STATES; j++) begin
-        if (current.busy && cycle >= CYCLE_METRIC_OUT + 2 + j) begin
+        if (current.busy && cycle >= CYCLE_SELECT + 1 + j) begin
           check(winner[j] == 3'(expected_winner[j]), $sformatf("winner %0d is %0d, expected %0d", j,
                 winner[j], expected_winner[j]));
         end
-        if (previous_busy && cycle <= CYCLE_METRIC_OUT + 1 + j) begin
+        if (previous_busy && cycle <= CYCLE_SELECT + j) begin
           check(winner[j] == 3'(previous_winner[j]), $sformatf("winner %0d changed before its cycle", j));
         end
       end
@@ -183,15 +184,19 @@ module tb_acs;
         desc_b <= next_desc;
       end
 
-      if (next_cycle >= CYCLE_METRIC_OUT && next_cycle < CYCLE_METRIC_OUT + STATES) begin
-        for (int s = 0; s < ENGINES; s++) begin
-          metric[s] <= 16'(branch[s][next_cycle - CYCLE_METRIC_OUT]);
+      // engine e sends the metrics of its survivors in turn, the second block one metric block later
+      metric <= {ENGINES{16'($urandom)}};
+      for (int k = 0; k < ENGINE_SURVIVORS; k++) begin
+        int first_cycle;
+        first_cycle = CYCLE_METRIC_OUT + k * OFFSET_METRIC_SECOND;
+        if (next_cycle >= first_cycle && next_cycle < first_cycle + STATES) begin
+          for (int e = 0; e < ENGINES; e++) begin
+            metric[e] <= 16'(branch[e * ENGINE_SURVIVORS + k][next_cycle - first_cycle]);
+          end
         end
-      end else begin
-        metric <= {ENGINES{16'($urandom)}};
       end
 
-      slot_cycle <= 8'(next_cycle);
+      slot_cycle <= 9'(next_cycle);
       cycle = next_cycle;
     end
   end
@@ -202,7 +207,7 @@ module tb_acs;
       seed = 1;
     end
     void'($urandom(seed));
-    slot_cycle = 8'(SLOT_CYCLES - 1);
+    slot_cycle = 9'(SLOT_CYCLES - 1);
     desc_b     = '0;
     metric     = '0;
     current    = '0;

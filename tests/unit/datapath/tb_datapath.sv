@@ -40,7 +40,7 @@ module tb_datapath;
   bit                      hold_tag0 = 1'b0;
   logic [6:0]              hold_position;
   logic                    request_room;
-  logic [7:0]              slot_cycle;
+  logic [8:0]              slot_cycle;
   slot_desc_t              desc_u;
   slot_desc_t              desc_b;
   slot_desc_t              desc_v;
@@ -48,7 +48,7 @@ module tb_datapath;
   logic                    symbol_equalized;
   logic                    busy;
   logic [ENGINES-1:0][METRIC_BITS-1:0] metric;
-  logic [ENGINES-1:0][2:0] winner;
+  logic [SURVIVORS-1:0][2:0] winner;
   symbol_record_t          symbol;
   logic                    symbol_valid;
   logic                    beat_done;
@@ -101,6 +101,7 @@ module tb_datapath;
   mlse_acs u_acs (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .slot_cycle   (slot_cycle),
     .desc_b       (desc_b),
     .metric       (metric),
@@ -149,19 +150,24 @@ module tb_datapath;
   // symbols, except where a qualified known symbol forces its own value.
   always @(posedge clk) begin : engines
     int next_cycle;
+    int first_cycle;
     int j;
+    int s;
     next_cycle = (int'(slot_cycle) + 1) % SLOT_CYCLES;
-    if (next_cycle >= CYCLE_METRIC_OUT && next_cycle < CYCLE_METRIC_OUT + STATES) begin
-      j = next_cycle - CYCLE_METRIC_OUT;
-      for (int s = 0; s < ENGINES; s++) begin
-        if (desc_b.sample_i[2:0] == 3'(j)) begin
-          metric[s] <= '0;
-        end else begin
-          metric[s] <= 16'(1000 + 37 * s + j);
+    metric <= '1;
+    for (int k = 0; k < ENGINE_SURVIVORS; k++) begin
+      first_cycle = CYCLE_METRIC_OUT + k * OFFSET_METRIC_SECOND;
+      if (next_cycle >= first_cycle && next_cycle < first_cycle + STATES) begin
+        j = next_cycle - first_cycle;
+        for (int e = 0; e < ENGINES; e++) begin
+          s = e * ENGINE_SURVIVORS + k;
+          if (desc_b.sample_i[2:0] == 3'(j)) begin
+            metric[e] <= '0;
+          end else begin
+            metric[e] <= 16'(1000 + 37 * s + j);
+          end
         end
       end
-    end else begin
-      metric <= '1;
     end
   end
 
@@ -592,7 +598,7 @@ module tb_datapath;
     blocked_slots = 0;
     repeat (SLOT_CYCLES * 40) begin
       @(posedge clk);
-      if (slot_cycle == 8'd1 && desc_b.busy) begin
+      if (slot_cycle == 9'd1 && desc_b.busy) begin
         check(desc_b.tag != 2'd0, "tag 0 committed with 64 winner words in use");
         blocked_slots++;
       end

@@ -1,15 +1,17 @@
 #!/bin/bash
 # Builds and runs the engine unit testbench in Verilator, or in the four-state
 # simulator whose compile-and-run command SIMULATOR names (see tools/).
-# SEED=n changes the seed, ENGINE=n the engine under test.
+# SEED=n changes the seed, ENGINE=n the engine under test, ENGINES=n the
+# engine count if not the package default.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 simulator=${SIMULATOR:-verilator}
 label=$([ "$simulator" = verilator ] && echo verilator || echo four-state)
 seed=${SEED:-1}
-engine=${ENGINE:-5}
-build=$root/build/engine/$label-$engine
+engine=${ENGINE:-1}
+engines=${ENGINES:-}
+build=$root/build/engine/$label${engines:+-e$engines}-$engine
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -25,6 +27,7 @@ sources=(
   "$here/mlse_engine_tb.sv"
 )
 models=(
+  ${engines:+-DMLSE_ENGINES=$engines}
   "$srams/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$cells/sg13g2_stdcell.v"
@@ -49,8 +52,8 @@ esac
 status=$?
 grep -E "^(ERROR|pass|mlse_engine_tb)" "$log"
 if [ $status -eq 0 ] && grep -q "^PASS mlse_engine_tb" "$log"; then
-  echo "PASS mlse_engine_tb ($label, engine $engine, seed $seed)"
+  echo "PASS mlse_engine_tb ($label, engine $engine of ${engines:-the default count}, seed $seed)"
 else
-  echo "FAIL mlse_engine_tb ($label, engine $engine, seed $seed), see $log"
+  echo "FAIL mlse_engine_tb ($label, engine $engine of ${engines:-the default count}, seed $seed), see $log"
   exit 1
 fi
