@@ -14,7 +14,7 @@ module peridot_mlse_tb;
   localparam logic [11:0] ADDR_COUNT_BEATS   = 12'h028;
   localparam logic [11:0] ADDR_COUNT_DROPPED = 12'h02C;
 
-  localparam logic [31:0] ID_VALUE     = 32'h504D_0108;
+  localparam logic [23:0] ID_FIXED     = 24'h504D_01;
   localparam logic [31:0] LAMBDA_RESET = 32'h0000_0006;
   localparam logic [31:0] DELTA_RESET  = 32'h0010_0000;
 
@@ -25,15 +25,23 @@ module peridot_mlse_tb;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_HOLD   = 2;
 
-  localparam int APB_TIMEOUT         = 100;
-  localparam int IDLE_LIMIT          = 150000;
-  localparam int STALL_GAP           = 16;
-  localparam int SPARSE_SAMPLES      = 40;
-  localparam int SPARSE_GAP          = 700;
-  localparam int BACKPRESSURE_CYCLES = 26000;
-  localparam int BACKPRESSURE_LIMIT  = 150000;
-  localparam int STALL_WINDOW        = 6000;
-  localparam int PULSE_STEPS         = 16;
+  // engine cycles of one symbol, shared out over the engines of a slot
+  localparam int SYMBOL_ENGINE_CYCLES = 1280;
+
+  localparam int APB_TIMEOUT        = 100;
+  localparam int STALL_GAP          = 16;
+  localparam int SPARSE_SAMPLES     = 40;
+  localparam int PULSE_STEPS        = 16;
+
+  // limits and gaps in slots
+  localparam int IDLE_SLOTS         = 900;
+  localparam int SPARSE_GAP_SLOTS   = 4;
+  localparam int BACKPRESSURE_SLOTS = 160;
+  localparam int STALL_LIMIT_SLOTS  = 900;
+  localparam int STALL_WINDOW_SLOTS = 40;
+  localparam int BEAT_SLOTS         = 125;
+  localparam int BUSY_SLOTS         = 25;
+  localparam int WATCHDOG_SLOTS     = 45000;
 
   localparam int SWEEP_FIRST = -24;
   localparam int SWEEP_LAST  = 30;
@@ -114,6 +122,7 @@ module peridot_mlse_tb;
   real         clk_period;
   real         apb_period;
   real         apb_offset;
+  real         limit_ms;
   int unsigned source_random;
   int unsigned sink_random;
   int unsigned test_random;
@@ -173,6 +182,11 @@ module peridot_mlse_tb;
   bit          apb_answer_aborted;
   int          apb_answer_waits;
 
+  // build, from the ID register
+  logic [31:0] id_value;
+  int          engines;
+  int          slot_cycles;
+
   // bookkeeping
   int          cycle;
   int          idle_cycles;
@@ -205,6 +219,29 @@ module peridot_mlse_tb;
     int unsigned value;
     value = next_random(state);
     return int'(value % limit);
+  endfunction
+
+  function automatic int slots(input int count);
+    return count * slot_cycles;
+  endfunction
+
+  // the first read after power-on gives the engine count, every later one must repeat it
+  function automatic void check_id(input logic [31:0] data);
+    if (engines > 0) begin
+      if (data !== id_value)
+        fail($sformatf("ID reads %h, %h before", data, id_value));
+      return;
+    end
+    if (data[31:8] !== ID_FIXED || (data[7:0] !== 8'd4 && data[7:0] !== 8'd8))
+      fail($sformatf("ID reads %h after reset", data));
+`ifdef MLSE_ENGINES
+    if (data[7:0] != 8'(`MLSE_ENGINES))
+      fail($sformatf("ID gives %0d engines in a build for %0d", data[7:0], `MLSE_ENGINES));
+`endif
+    id_value = data;
+    engines = int'(data[7:0]);
+    slot_cycles = SYMBOL_ENGINE_CYCLES / engines;
+    $display("%0d engines, slot of %0d cycles", engines, slot_cycles);
   endfunction
 
   function automatic logic [31:0] register_mask(input logic [11:0] address);
@@ -285,8 +322,8 @@ module peridot_mlse_tb;
   always @(negedge clk) begin
     cycle = clk_edge_after(now_ns());
     idle_cycles = idle_cycles + 1;
-    if (idle_cycles > IDLE_LIMIT)
-      fail($sformatf("no sample, beat or register access for %0d cycles", IDLE_LIMIT));
+    if (idle_cycles > slots(IDLE_SLOTS))
+      fail($sformatf("no sample, beat or register access for %0d cycles", slots(IDLE_SLOTS)));
 
     if (enable_off_countdown > 0) begin
       enable_off_countdown = enable_off_countdown - 1;
@@ -347,7 +384,7 @@ module peridot_mlse_tb;
       return 0;
     value = next_random(source_random);
     if (value[9:0] == 10'd0)
-      return 200 + int'(value[19:10]);
+      return slot_cycles + int'(value[21:10]) % slots(6);
     if (value[1:0] == 2'd0)
       return 1 + int'(value[6:3]);
     return 0;
@@ -522,7 +559,7 @@ module peridot_mlse_tb;
     logic [31:0] expected;
     for (int index = 0; index < 12; index++) begin
       if (index == 0)
-        expected = ID_VALUE;
+        expected = id_value;
       else if (index <= 7)
         expected = shadow[index];
       else
@@ -587,8 +624,7 @@ module peridot_mlse_tb;
       if (aborted)
         fail("read of ID aborted");
       if (!error) begin
-        if (data !== ID_VALUE)
-          fail($sformatf("ID reads %h after reset", data));
+        check_id(data);
         return;
       end
       if (data !== 32'd0)
@@ -758,7 +794,9 @@ module peridot_mlse_tb;
 
   task automatic wait_idle();
     logic [31:0] status;
-    for (int poll = 0; poll < 200; poll++) begin
+    int          limit;
+    limit = cycle + slots(BUSY_SLOTS);
+    forever begin
       apb_read(ADDR_STATUS, status);
       if (!status[12]) begin
         repeat (32) @(negedge clk);
@@ -766,8 +804,9 @@ module peridot_mlse_tb;
           fail("dec_valid high with STATUS.BUSY low");
         return;
       end
+      if (cycle > limit)
+        fail($sformatf("STATUS.BUSY still set %0d cycles after the last beat", slots(BUSY_SLOTS)));
     end
-    fail("STATUS.BUSY still set 200 reads after the last beat");
   endtask
 
   task automatic finish_case();
@@ -801,6 +840,7 @@ module peridot_mlse_tb;
     bit open [4];
     int run_first;
     int run_last;
+    int filled;
     int start;
     int span;
     for (int tag = 0; tag < 4; tag++)
@@ -823,15 +863,26 @@ module peridot_mlse_tb;
     end
     if (run_first < 0)
       fail($sformatf("case %s has no stretch with %0d open bursts", case_name, bursts));
-    start = -1;
+    filled = -1;
     for (int index = run_first + 1; index <= run_last; index++)
       if (accept_cycle[index] - accept_cycle[index - 1] > STALL_GAP) begin
-        start = index + 2 * bursts;
+        filled = index;
         break;
       end
-    if (start < 0)
+    if (filled < 0)
       fail($sformatf("case %s: the queues never filled with %0d bursts open", case_name, bursts));
-    span = ((run_last - start) / bursts) * bursts;
+
+    // One freed entry can let two samples in, because ready is decided before the last acceptance
+    // reaches the queue count. The window therefore starts and ends on a sample that waited.
+    start = -1;
+    span = 0;
+    for (int index = filled + 2 * bursts; index <= run_last; index++)
+      if (accept_cycle[index] - accept_cycle[index - 1] > STALL_GAP) begin
+        if (start < 0)
+          start = index;
+        else if ((index - start) % bursts == 0)
+          span = index - start;
+      end
     if (span < 16 * bursts)
       fail($sformatf("case %s: only %0d samples in the steady window", case_name, span));
     rate = real'(accept_cycle[start + span] - accept_cycle[start]) / real'(span);
@@ -897,16 +948,16 @@ module peridot_mlse_tb;
     forever begin
       repeat (500) @(negedge clk);
       last_accept = stream_next > 0 ? accept_cycle[stream_next - 1] : hold_start;
-      if (cycle - hold_start >= BACKPRESSURE_CYCLES && cycle - last_accept >= STALL_WINDOW)
+      if (cycle - hold_start >= slots(BACKPRESSURE_SLOTS) && cycle - last_accept >= slots(STALL_WINDOW_SLOTS))
         break;
-      if (cycle - hold_start > BACKPRESSURE_LIMIT)
-        fail($sformatf("samples still accepted %0d cycles into a stall of the output", BACKPRESSURE_LIMIT));
+      if (cycle - hold_start > slots(STALL_LIMIT_SLOTS))
+        fail($sformatf("samples still accepted %0d cycles into a stall of the output", slots(STALL_LIMIT_SLOTS)));
       if (stream_next >= case_samples)
         fail("every sample was taken while dec_ready was low, the input never backed up");
     end
     accepted = stream_next;
     apb_read(ADDR_COUNT_SYMBOLS, symbols_before);
-    repeat (2000) @(negedge clk);
+    repeat (slots(13)) @(negedge clk);
     apb_read(ADDR_COUNT_SYMBOLS, symbols_after);
     if (symbols_after != symbols_before || stream_next != accepted)
       fail($sformatf("commits went on during the stall: COUNT_SYMBOLS %0d then %0d", symbols_before, symbols_after));
@@ -1004,7 +1055,7 @@ module peridot_mlse_tb;
         mode = SOURCE_STEADY;
         sink = SINK_READY;
         bursts = 4;
-        nominal = 160.0;
+        nominal = real'(slot_cycles);
       end
       "multipath": begin
         mode = SOURCE_STEADY;
@@ -1014,13 +1065,13 @@ module peridot_mlse_tb;
         mode = SOURCE_STEADY;
         sink = SINK_READY;
         bursts = 1;
-        nominal = 480.0;
+        nominal = 3.0 * slot_cycles;
       end
       "two_bursts": begin
         mode = SOURCE_STEADY;
         sink = SINK_READY;
         bursts = 2;
-        nominal = 240.0;
+        nominal = 1.5 * slot_cycles;
       end
       "backpressure": begin
         mode = SOURCE_STEADY;
@@ -1044,7 +1095,7 @@ module peridot_mlse_tb;
       if (bursts > 0 && bursts < 4)
         sparse = case_samples / 4 < SPARSE_SAMPLES ? case_samples / 4 : SPARSE_SAMPLES;
       sink_mode = sink;
-      start_stream(mode, sparse, SPARSE_GAP);
+      start_stream(mode, sparse, slots(SPARSE_GAP_SLOTS));
       if (test_name == "workload")
         check_initial_pace();
       if (test_name == "backpressure")
@@ -1279,7 +1330,7 @@ module peridot_mlse_tb;
       old_value = round == 0 ? shadow[4 + tag] : shadow[3];
       new_value = old_value ^ 32'h0000_02A5;
       apb_transfer(1'b0, ADDR_ID, '0, data, error, aborted, normal_waits);
-      if (aborted || error || data !== ID_VALUE)
+      if (aborted || error || data !== id_value)
         fail($sformatf("ID reads %h before APB reset %0d", data, round));
       fork
         begin
@@ -1406,7 +1457,7 @@ module peridot_mlse_tb;
     inject_soon(make_sample(0, 1'b1, 1'b1, 1'b1, 5, 16'h1234, 16'hF00D));
     while (dec_valid !== 1'b1)
       @(negedge clk);
-    repeat (400) @(negedge clk);
+    repeat (slots(3)) @(negedge clk);
     check_register(ADDR_STATUS, 32'h0000_1000, "STATUS with a beat waiting at the port");
     sink_mode = SINK_READY;
     wait_beats();
@@ -1421,7 +1472,7 @@ module peridot_mlse_tb;
 
     // OPEN follows a burst
     inject_soon(make_sample(2, 1'b1, 1'b0, 1'b0, 0, 16'h0400, 16'hFC00));
-    repeat (1000) @(negedge clk);
+    repeat (slots(6)) @(negedge clk);
     check_register(ADDR_STATUS, 32'h0000_0400, "STATUS with tag 2 open");
     expect_beat(make_beat(2, 2, 1'b1, 24'd0));
     beat_fields_only = 1'b1;
@@ -1471,7 +1522,7 @@ module peridot_mlse_tb;
     accepted = stream_next;
     if (accepted >= 30)
       fail("the whole burst was accepted before ENABLE fell");
-    repeat (2000) @(negedge clk);
+    repeat (slots(13)) @(negedge clk);
     if (stream_next != accepted)
       fail("samples accepted with CONTROL.ENABLE at 0");
     apb_write(ADDR_CONTROL, 32'h0000_0001);
@@ -1504,11 +1555,11 @@ module peridot_mlse_tb;
 
   task automatic wait_beats();
     int limit;
-    limit = cycle + 20000;
+    limit = cycle + slots(BEAT_SLOTS);
     while (!beats_complete()) begin
       @(negedge clk);
       if (cycle > limit)
-        fail("expected beat did not arrive in 20000 cycles");
+        fail($sformatf("expected beat did not arrive in %0d cycles", slots(BEAT_SLOTS)));
     end
   endtask
 
@@ -1591,10 +1642,21 @@ module peridot_mlse_tb;
       fail($sformatf("STATUS reads %h after the short run", status));
   endtask
 
+  // the limit follows the slot, or +limit_ms
+  function automatic real watchdog_ms();
+    return limit_ms > 0.0 ? limit_ms : slots(WATCHDOG_SLOTS) * clk_period * 1.0e-6;
+  endfunction
+
+  task automatic run_watchdog();
+    do
+      #(10us);
+    while (now_ns() < watchdog_ms() * 1.0e6);
+    fail($sformatf("watchdog: run %s still going after %0.1f ms", test_name, watchdog_ms()));
+  endtask
+
   // main
   initial begin
     int unsigned seed;
-    real         limit_ms;
 
     rst_n = 1'b1;
     apb_presetn = 1'b1;
@@ -1627,8 +1689,13 @@ module peridot_mlse_tb;
     source_random = seed ^ 32'h1111_1111;
     sink_random = seed ^ 32'h2222_2222;
     test_random = seed ^ 32'h4444_4444;
-    limit_ms = 60.0;
+    limit_ms = 0.0;
     void'($value$plusargs("limit_ms=%f", limit_ms));
+
+    // the longest slot stands until the ID register is read
+    engines = 0;
+    slot_cycles = SYMBOL_ENGINE_CYCLES / 4;
+    id_value = 'x;
 
     cycle = 0;
     idle_cycles = 0;
@@ -1646,10 +1713,7 @@ module peridot_mlse_tb;
       run_core_clock();
       run_apb_clock();
       run_apb_master();
-      begin
-        #(limit_ms * 1ms);
-        fail($sformatf("watchdog: run %s still going after %0.1f ms", test_name, limit_ms));
-      end
+      run_watchdog();
     join_none
 
     $display("run %s, clk %0.3f ns, apb_pclk %0.3f ns", test_name, clk_period, apb_period);
