@@ -9,20 +9,10 @@ set_dont_use $route_dont_use
 # the routed design passes through unchanged unless extraction finds a miss
 save_stage eco_timing
 time_extracted
-report_stage_timing eco_timing_before
+set misses [report_stage_timing eco_timing_before]
+file copy -force [file join $build_dir eco_timing_before.txt] [file join $build_dir eco_timing.txt]
 
-set misses {}
-foreach corner $corner_names {
-  foreach {side check} {-max setup -min hold} {
-    set target [expr {$side eq "-max" ? $setup_margin : 0.0}]
-    if {[worst_slack $side -corner $corner] < $target} {
-      lappend misses "$check at $corner"
-    }
-  }
-}
-puts "eco timing: misses [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
-
-# nets whose pins a repair changes or moves lose their wires and are routed again
+# nets whose pins a repair changes, resizes or moves lose their wires and are routed again
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -30,18 +20,26 @@ proc net_pins {} {
       continue
     }
     dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+      set inst [$iterm getInst]
+      list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]
     }]]
   }
   return $pins
 }
 
-# one round on the extracted wires: repair, legalize, route what changed
-if {[llength $misses]} {
+# Rounds on the extracted wires. Setup repair resizes and rebuffers on its own terms and leaves
+# slew misses behind it, so the limits are repaired after it with the margins of every other
+# stage; hold comes last, since its delay cells drive short wires. Routed nets are not cut for
+# length here: buffers on long routed nets cost 2.7 ns of setup once they were routed again.
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds && [llength $misses]} {incr round} {
+  puts "eco timing: round $round for [join $misses {, }]"
   set before [net_pins]
   global_route -start_incremental
-  repair_design {*}$repair_design_options
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  with_case_ports_free {
+    repair_design {*}$repair_limit_options
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   set rerouted 0
@@ -56,10 +54,23 @@ if {[llength $misses]} {
   }
   global_route -end_incremental
   puts "eco timing: $rerouted nets routed again"
+  if {!$rerouted} {
+    break
+  }
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc [file join $build_dir eco_timing_drc.rpt] -verbose 1
-  check_antennas -report_file [file join $build_dir eco_timing_antenna.rpt]
+
+  # rerouted long nets can break the antenna rules again
+  for {set pass 0} {$pass < 3} {incr pass} {
+    if {[check_antennas -report_file [file join $build_dir eco_timing_antenna.rpt]] == 0} {
+      break
+    }
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+      -output_drc [file join $build_dir eco_timing_drc.rpt] -verbose 1
+  }
   save_stage eco_timing
   time_extracted
+  set misses [report_stage_timing eco_timing]
 }
-report_stage_timing eco_timing
+puts "eco timing: [expr {[llength $misses] ? "still [join $misses {, }]" : "no miss"}]"

@@ -52,17 +52,27 @@ set place_density 0.70
 set place_timing_driven 1
 set engine_seeds 1
 
-# spares, each kind within reach of every cell
+# spares, each kind within reach of every instance
 set spare_pattern {spare}
 set spare_kinds {nand nor inv mux sdf}
+set spare_clocks {clk apb_pclk}
 set spare_reach 150.0
+set spare_area_share 0.02
+
+# a member may lie this far from its cluster's site, and legalization may move it this much more
+set spare_spread 20.0
+set spare_drift 10.0
+
+# the clock tree, repair and hold buffers add about a tenth to the cell area after the spares are placed
+set spare_area_growth 1.10
 
 # timing
 set setup_uncertainty 0.24
 set derate_early 0.95
 set derate_late 1.05
 
-# design repair: reset and scan enable trees run long, and sign-off's extraction reads their
-# wires up to 12% heavier than the flow's, so long wires are cut and slew and load keep a margin;
-# scan_en sits under case analysis in function mode, which otherwise leaves its net unbuffered
-set repair_design_options {-max_wire_length 400 -slew_margin 20 -cap_margin 20 -case_ports}
+# design repair: reset and scan enable trees run long, and estimates before routing read their
+# wires lighter than extraction, so long wires are cut and slew and load keep a margin; scan_en
+# sits under case analysis in function mode, which otherwise leaves its net unbuffered
+set repair_limit_options {-slew_margin 20 -cap_margin 20 -case_ports}
+set repair_design_options [list -max_wire_length 400 {*}$repair_limit_options]

@@ -513,25 +513,67 @@ def check_scan(report, design, masters):
     report.check("every scan flop chained", not missing, f"{len(missing)} outside the chains, such as {missing[0]}" if missing else "")
 
 
-def check_spares(report, settings, design, masters):
+def clock_tracer(design, masters):
+    drivers = {}
+    inputs = {}
+    for net, terminals in design.nets.items():
+        for name, pin in terminals:
+            if name == "PIN":
+                if design.pins.get(pin, ("", "INPUT"))[1] != "OUTPUT":
+                    drivers[net] = ("PIN", pin)
+            elif name not in design.components:
+                continue
+            elif masters[design.components[name][0]].pins.get(pin) == "OUTPUT":
+                drivers[net] = (name, pin)
+            else:
+                inputs[(name, pin)] = net
+
+    def trace(inst):
+        net = inputs.get((inst, "CLK"))
+        for _ in range(64):
+            if net not in drivers:
+                return None
+            source, pin = drivers[net]
+            if source == "PIN":
+                return pin
+            net = inputs.get((source, "CLK"), inputs.get((source, "A")))
+        return None
+
+    return trace
+
+
+# each kind, and each clock's spare flops, within reach of every instance, and their share of the cell area
+def check_spares(report, settings, design, masters, key="floorplan_spares", label="spare"):
     pattern = re.compile("|".join(settings["spare_pattern"]), re.IGNORECASE)
     reach = settings["spare_reach"]
+    fill = set(settings.get("fill_cells", []))
+    clock_of = clock_tracer(design, masters)
     spares = collections.defaultdict(list)
     cells = []
+    spare_area = cell_area = 0.0
     for name, (master, place) in design.components.items():
         if masters[master].is_block or place is None:
             continue
         x0, y0, x1, y1 = design.box(name, masters)
         centre = ((x0 + x1) / 2, (y0 + y1) / 2)
-        if pattern.search(name):
-            kind = next((kind for kind in settings["spare_kinds"] if master.startswith(f"sg13g2_{kind}")), master)
+        cells.append((name, centre))
+        if master not in fill:
+            cell_area += (x1 - x0) * (y1 - y0)
+        if not pattern.search(name):
+            continue
+        spare_area += (x1 - x0) * (y1 - y0)
+        kind = next((kind for kind in settings["spare_kinds"] if master.startswith(f"sg13g2_{kind}")), None)
+        if kind == "sdf":
+            kind = f"sdf on {clock_of(name)}"
+        if kind:
             spares[kind].append(centre)
-        else:
-            cells.append((name, centre))
-    for kind in settings["spare_kinds"]:
+    kinds = [kind for kind in settings["spare_kinds"] if kind != "sdf"]
+    if "sdf" in settings["spare_kinds"]:
+        kinds += [f"sdf on {clock}" for clock in settings["spare_clocks"]]
+    for kind in kinds:
         places = spares.get(kind, [])
         if not places:
-            report.check(f"spare {kind}", False, "none placed")
+            report.check(f"{label} {kind}", False, "none placed")
             continue
         buckets = collections.defaultdict(list)
         for x, y in places:
@@ -541,11 +583,16 @@ def check_spares(report, settings, design, masters):
             bx, by = int(x // reach), int(y // reach)
             nearest = min((math.hypot(x - sx, y - sy) for i in (-1, 0, 1) for j in (-1, 0, 1)
                            for sx, sy in buckets.get((bx + i, by + j), ())), default=math.inf)
+            if nearest > reach:
+                nearest = min(math.hypot(x - sx, y - sy) for sx, sy in places)
             if nearest > worst:
                 worst, worst_name = nearest, name
-        report.check(f"spare {kind}", worst <= reach,
-                     f"{len(places)} placed, farthest cell {worst:.1f} um away ({worst_name})" if worst > reach
-                     else f"{len(places)} placed, every cell within {worst:.1f} um", key="floorplan_spares")
+        report.check(f"{label} {kind}", worst <= reach,
+                     f"{len(places)} placed, farthest instance {worst:.1f} um away ({worst_name})" if worst > reach
+                     else f"{len(places)} placed, every instance within {worst:.1f} um", key=key)
+    share = spare_area / cell_area if cell_area else 0.0
+    report.check(f"{label} area", share >= settings["spare_area_share"],
+                 f"{spare_area:.0f} um2, {100 * share:.2f}% of {cell_area:.0f} um2 of cells", key=key)
 
 
 def main():
