@@ -28,6 +28,7 @@ help:
 	@echo "make bench       testbench in the simulator"
 	@echo "make ci          the checks that CI runs"
 	@echo "make signoff     the whole sign-off run"
+	@echo "make respin      metal-only respin of the routed base, its GDS and the XOR below Metal1"
 	@echo "make redo-STAGE  run one stage again, such as redo-pins or redo-cts"
 
 # layout stages, each reading the database of the one before
@@ -118,6 +119,34 @@ redo-%:
 	rm -f $(FLOW_DIR)/$*.hash
 	$(MAKE) $(if $(filter $*,$(ROUTE_STAGES)),route,place)
 
+# metal-only respin: a script on the routed base database, written to a folder of its own
+RESPIN_BASE ?= $(FLOW_DIR)
+RESPIN_FLOW_DIR ?= build/respin/flow
+
+.PHONY: respin respin-xor
+respin: $(RESPIN_FLOW_DIR)/xor.txt
+	@cat $(RESPIN_FLOW_DIR)/respin_gates.txt $(RESPIN_FLOW_DIR)/final.txt
+
+$(RESPIN_FLOW_DIR)/final.odb: flow/respin.tcl $(ROUTE_COMMON) $(FLOW_COMMON) $(RESPIN_BASE)/final.odb $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@echo "metal-only respin of $(RESPIN_BASE)"
+	@RESPIN_BASE=$(RESPIN_BASE) FLOW_BUILD=$(RESPIN_FLOW_DIR) $(PNR_RUN) flow/respin.tcl > $(RESPIN_FLOW_DIR)/respin.log 2>&1 \
+		|| { tail -30 $(RESPIN_FLOW_DIR)/respin.log; exit 1; }
+
+$(RESPIN_FLOW_DIR)/final.def $(RESPIN_FLOW_DIR)/final.v: $(RESPIN_FLOW_DIR)/final.odb ;
+
+$(RESPIN_FLOW_DIR)/final.gds: flow/gds.py design.json $(RESPIN_FLOW_DIR)/final.def
+	@echo "respin gds stream and merge"
+	@python3 flow/gds.py $(RESPIN_FLOW_DIR)/final.def $@ > $(RESPIN_FLOW_DIR)/gds.log 2>&1 || { tail -30 $(RESPIN_FLOW_DIR)/gds.log; exit 1; }
+
+# every layer below Metal1 must equal the base's
+$(RESPIN_FLOW_DIR)/xor.txt: scripts/gds_xor.py $(RESPIN_BASE)/final.gds $(RESPIN_FLOW_DIR)/final.gds
+	python3 scripts/gds_xor.py $(RESPIN_BASE)/final.gds $(RESPIN_FLOW_DIR)/final.gds > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+respin-xor: $(RESPIN_FLOW_DIR)/xor.txt
+
 # testbench in the simulator, every run
 .PHONY: bench
 bench: sim-run
@@ -133,7 +162,7 @@ signoff-early: $(FLOW_DIR)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
 
 # continuous integration: every check runs, and the count closes the output
-CI_CHECKS := design flow early floorplan-check routed-check equiv scan model
+CI_CHECKS := design bench8 flow early floorplan-check routed-check equiv scan model
 CI_AFTER_FLOW := early floorplan-check routed-check equiv scan
 
 .PHONY: ci $(CI_CHECKS:%=ci-%)
@@ -152,6 +181,8 @@ ci:
 
 ci-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci-bench8: bench-e8
 
 ci-flow: route
 
@@ -193,3 +224,39 @@ pin-order: $(FLOW_DIR)/final.def
 
 .PHONY: FORCE
 FORCE:
+
+# metal-only respin: the patches in eco/ applied to copies of rtl/ and tb/
+RESPIN_DIR := build/respin
+RESPIN_SOURCE ?= .
+RESPIN_PATCHES := $(sort $(wildcard eco/change*.patch)) eco/bench.patch
+RESPIN_TESTS := $(SIM_TESTS) known_data recip_status
+RESPIN_SIGNOFF := signoff/peridot_mlse_respin.toml
+
+# Files are replaced only where their content changed, so the simulator rebuilds only after a change.
+# A patch that no longer applies without fuzz stops the build, and nothing is left half patched.
+.PHONY: respin-rtl respin-bench respin-function
+respin-rtl:
+	@rm -rf $(RESPIN_DIR)/staging
+	@mkdir -p $(RESPIN_DIR)/staging
+	@cp -r $(RESPIN_SOURCE)/rtl $(RESPIN_SOURCE)/tb $(RESPIN_DIR)/staging/
+	@for patch in $(RESPIN_PATCHES); do \
+	  if ! patch -p1 -d $(RESPIN_DIR)/staging --forward --batch --fuzz=0 --no-backup-if-mismatch \
+	       --reject-file=- < $$patch > $(RESPIN_DIR)/staging/patch.log 2>&1; then \
+	    cat $(RESPIN_DIR)/staging/patch.log; \
+	    echo "respin: $$patch does not apply to the current rtl/ and tb/, refresh it"; \
+	    exit 1; \
+	  fi; \
+	  echo "respin: applied $$patch"; \
+	done
+	@rsync -rc --delete $(RESPIN_DIR)/staging/rtl/ $(RESPIN_DIR)/rtl/
+	@rsync -rc --delete $(RESPIN_DIR)/staging/tb/ $(RESPIN_DIR)/tb/
+	@rm -rf $(RESPIN_DIR)/staging
+	@python3 scripts/respin_design.py $(RESPIN_DIR)/design.json
+
+respin-bench: respin-rtl
+	$(MAKE) --no-print-directory sim-run SIM_BUILD=build/respin_tb SIM_TESTS="$(RESPIN_TESTS)" \
+	  RTL_FILES="$(RTL_FILES:rtl/%=$(RESPIN_DIR)/rtl/%)" \
+	  TB_FILES="$(TB_FILES:tb/%=$(RESPIN_DIR)/tb/%)"
+
+respin-function: respin-rtl
+	signoff run $(RESPIN_SIGNOFF) --only design,bench,coverage,mutants -j 4 --out build/signoff/respin_function
