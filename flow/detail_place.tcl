@@ -10,6 +10,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design {*}$repair_design_options
 
+# long nets leave placement as chains of the smallest repeaters, which setup repair sizes and
+# replaces; the clock is still ideal, and the tree's stage repairs again against it
+repair_timing -setup -setup_margin $place_setup_margin
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -52,6 +52,14 @@ set place_density 0.70
 set place_timing_driven 1
 set engine_seeds 1
 
+# read-bus registers held in the centre column during global placement: x pitch, and rows per bit
+set bus_register_block 1
+set bus_register_pitch_x 30.0
+set bus_register_rows 4
+
+# setup repair at placement, from placement wires, so that detailed routing starts near closure
+set place_setup_margin 0.0
+
 # spares, each kind within reach of every instance
 set spare_pattern {spare}
 set spare_kinds {nand nor inv mux sdf}
