@@ -170,6 +170,56 @@ proc clock_root {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# the source of a net behind buffers and inverters, and whether an odd number of inverters lies between
+proc repeated_source {net} {
+  set inverted 0
+  while {1} {
+    set source [driver $net]
+    if {$source eq ""} {
+      return [list [$net getName] $inverted]
+    }
+    set through [repeater_output [$source getInst] {A !A}]
+    if {$through eq ""} {
+      return [list [$net getName] $inverted]
+    }
+    if {[function $through] eq "!A"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[lindex [signal_inputs [$source getInst]] 0] getNet]
+  }
+}
+
+# A new load on a reset net goes on the leaf of the same tree, with the same polarity, whose
+# driver stands nearest, so that no branch of the tree gets a long extra wire: the leaf that the
+# rtl's neighbour register happens to use can be a millimetre away, and its slew then breaks the
+# limit. Every leaf of one tree carries the same signal.
+proc nearest_reset_net {reference point} {
+  set wanted [repeated_source [pin_net $reference RESET_B]]
+  set best ""
+  set best_distance inf
+  foreach inst [dict values $::registers] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set source [driver $net]
+    if {$source eq "" || [tied $net]} {
+      continue
+    }
+    set far [distance [location [$source getInst]] $point]
+    if {$far < $best_distance && [repeated_source $net] eq $wanted} {
+      set best $net
+      set best_distance $far
+    }
+  }
+  if {$best eq ""} {
+    error "respin: no leaf of the reset tree of [$reference getName]"
+  }
+  puts [format "respin: reset from %s, driver %.1f um away" [$best getName] $best_distance]
+  return $best
+}
+
 # spares are found by pattern and master; a free one has every input tied
 set spares {}
 foreach inst [$block getInsts] {
@@ -284,28 +334,21 @@ proc repeat {net from to name} {
   return $net
 }
 
-# the copy of a signal, behind its buffers, whose driver lies nearest a point
-proc nearest_copy {net point} {
-  set best $net
-  set best_distance [distance [location [[driver $net] getInst]] $point]
+# a net and every copy of it behind its buffers
+proc copies {net} {
+  set found [list $net]
   set stack [list $net]
   while {[llength $stack]} {
     set stack [lassign $stack net]
     foreach iterm [loads $net] {
       set buffered [repeater_output [$iterm getInst] A]
-      if {$buffered eq ""} {
-        continue
-      }
-      set copy [$buffered getNet]
-      lappend stack $copy
-      set here [distance [location [$iterm getInst]] $point]
-      if {$here < $best_distance} {
-        set best $copy
-        set best_distance $here
+      if {$buffered ne ""} {
+        lappend found [$buffered getNet]
+        lappend stack [$buffered getNet]
       }
     }
   }
-  return $best
+  return $found
 }
 
 # combinational fan-in of a net, up to registers, ports and constants
@@ -490,7 +533,7 @@ if {$saturation_flop ne ""} {
   }
   set saturation_flop [nearest_spare flop $flag_point $core_clock]
   rewire [$saturation_flop findITerm D] $flag
-  rewire [$saturation_flop findITerm RESET_B] [pin_net [require_register $saturation_reset_register] RESET_B]
+  rewire [$saturation_flop findITerm RESET_B] [nearest_reset_net [require_register $saturation_reset_register] [location $saturation_flop]]
   set saturation_net [pin_net $saturation_flop Q]
   set saturation_point [location $saturation_flop]
 }
@@ -509,16 +552,30 @@ foreach iterm [loads $old_sticky_q] {
 set event $saturation_net
 set event_point $saturation_point
 set term 0
+# Each gate stands at the copy of its qualifier (behind the qualifier's buffers) that lies best on
+# the way from the event to the sticky bit, so that neither signal makes a detour; a run longer
+# than a repeater span gets spare repeaters, since a spare gate drives a long wire weakly and an
+# unrepeated millimetre breaks the slew limit.
 foreach name $saturation_qualifiers {
-  set qualifier_point [location [require_register $name]]
-  set point [list [expr {([lindex $event_point 0] + [lindex $qualifier_point 0]) / 2.0}] \
-                  [expr {([lindex $event_point 1] + [lindex $qualifier_point 1]) / 2.0}]]
-  set gate [nearest_spare mux $point]
+  set best ""
+  set best_length inf
+  foreach copy [copies [pin_net [require_register $name] Q]] {
+    set copy_point [location [[driver $copy] getInst]]
+    set length [expr {[distance $event_point $copy_point] + [distance $copy_point $sticky_point]}]
+    if {$length < $best_length} {
+      set best $copy
+      set best_length $length
+    }
+  }
+  set gate [nearest_spare mux [location [[driver $best] getInst]]]
+  set gate_point [location $gate]
+  set qualifier [repeat $best [location [[driver $best] getInst]] $gate_point respin_qualifier_[expr {$term + 1}]]
+  set event [repeat $event $event_point $gate_point respin_recip_event_[expr {$term + 1}]_run]
   rewire [$gate findITerm S] $event
   rewire [$gate findITerm A0] $event
-  rewire [$gate findITerm A1] [nearest_copy [pin_net [require_register $name] Q] $point]
+  rewire [$gate findITerm A1] $qualifier
   set event [output_net $gate respin_recip_event_[incr term]]
-  set event_point [location $gate]
+  set event_point $gate_point
 }
 
 # next = event | (sticky & ~clear), where mux(S = e, A0 = h, A1 = e) gives e | h, so an event wins
@@ -530,7 +587,7 @@ rewire [$select findITerm A1] $saturation_near
 rewire [$select findITerm A0] $hold_net
 set next [output_net $select respin_sticky_next]
 rewire [$sticky findITerm D] $next
-rewire [$sticky findITerm RESET_B] [pin_net $old_sticky RESET_B]
+rewire [$sticky findITerm RESET_B] [nearest_reset_net $old_sticky [location $sticky]]
 
 # the base flop of the same name keeps the same next state, so that it stays a copy of the rtl register
 # for the checks that pair registers by name. It now drives only its scan successor.
