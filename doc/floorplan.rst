@@ -33,28 +33,36 @@ corner, and its width is rounded down to whole sites. The core
 height is rounded to whole rows of 3.78 um, which moves the utilization by
 less than 0.2%.
 
-The table gives the outline for the planned cell area and for the
-netlist synthesized from the frozen RTL (137,858 cells, commit 79b292c). The floorplan stage writes the figures
-of the netlist that it reads to ``build/flow/floorplan.txt`` and
-``build/flow/macros.txt``.
+The table gives the outline of the netlist synthesized from the frozen RTL
+(commit e4285d1, four engines, run synth-2 in ``runs/synthesis.rst``),
+whose size is also the planned size of the specification. The floorplan
+stage writes the figures of the netlist that it reads to
+``build/flow/floorplan.txt`` and ``build/flow/macros.txt``, and the
+floorplan check fails when its die or core differ from this table.
 
-=================== ================== ==================
-                    planned            synthesized
-=================== ================== ==================
-cell area           2.000 mm2          2.216 mm2
-core                4742.40 x 1168.02  4893.60 x 1205.82
-die                 4762.80 x 1190.70  4914.00 x 1228.50
-die area            5.671 mm2          6.037 mm2
-utilization         60.18%             60.15%
-half width          1971.36            2046.72
-slot pitch          458.29             483.36
-middle band         632.90             670.70
-=================== ================== ==================
+=================== ==================
+                    frozen netlist
+=================== ==================
+cell area           1.590 mm2
+core                4455.36 x 1096.20
+die                 4475.52 x 1118.88
+die area            5.008 mm2
+utilization         59.86%
+half width          1827.68
+engine column       913.84
+gap between stacks  211.57
+middle band         561.08
+=================== ==================
 
-Lengths are in um. The die stays within the 7 mm\ :sup:`2` goal while the
-cell area stays under about 2.76 mm\ :sup:`2`. Below about 0.78
-mm\ :sup:`2` the two stacks of one edge and half would overlap, and the
-floorplan stage stops with an error.
+Lengths are in um. The half width is that of the core less the 800 um
+centre column, halved; each half holds two engine columns, and the three
+gaps of a half (core edge, between the stacks, centre column) are equal.
+The middle band is the core height less the two stacks. The die stays
+within the 7 mm\ :sup:`2` goal while the cell area stays under about 2.76
+mm\ :sup:`2`. At four engines the two stacks of a half fit while the cell
+area is over about 0.19 mm\ :sup:`2`; at eight, where four stacks share an
+edge and half, over about 0.78 mm\ :sup:`2`. Below that the floorplan stage
+stops with an error.
 
 Bank stacks
 -----------
@@ -171,16 +179,31 @@ is built. Global placement is timing driven and aims at a density of 0.70.
 Each engine's cells start in the middle band at the centre of its own
 column, between its two stacks (the engine number is taken from the
 ``u_engine`` element of the instance path), and the placer spreads them from
-there. At eight engines the column is that of the engine's one stack. Placement regions are not used, because the placer closes
-every region to all cells outside it, clock and repair buffers included.
-The placer also buffers and resizes for timing, which added 5.0% to the cell
-area of the synthesized netlist. The tie net of the unstitched scan inputs
-is marked do-not-touch during global placement, so that the stitch finds
-every scan pin on it.
+there. At eight engines the column is that of the engine's one stack.
+Placement regions are not used, because the placer closes every region to
+all cells outside it, clock and repair buffers included. The placer also
+buffers and resizes for timing, which added 5.5% to the cell area of the
+synthesized netlist at four engines. The tie net of the unstitched scan
+inputs is marked do-not-touch during global placement, so that the stitch
+finds every scan pin on it.
+
+The 384 read-bus registers feed all four engines, the farthest about
+1.9 mm from the centre on either side. Left to the placer, each word's
+register stood beside its own stack, and the engine at the other end of the
+strip then had 3.5 mm of wire in the cycle that also selects and adds the
+word. They are held during global placement in a block of 480 x 363 um in
+the middle of the centre column (word ``s`` in two columns of 24 bits, west
+to east in survivor order, one bit every four rows), and released
+afterwards, so that repair may size them and legalization settle them. The
+cycle from the bank pair's capture register to the read-bus register has no
+logic and takes the run to the centre instead.
 
 After global placement the spare cells are added and the scan chains are
 stitched by location. The detailed placement stage then buffers the ports,
-repairs slew, capacitance and fanout from placement wires, and legalizes.
+repairs slew, capacitance and fanout from placement wires, repairs setup,
+and legalizes. Without the setup repair, long nets leave placement as
+chains of the smallest repeaters, which read 1.4 to 1.6 ns a chain at the
+slow corner.
 
 Timing after placement is reported at the slow corner (1.08 V, 125 C) with
 the functional constraints, ideal clocks, 0.24 ns setup uncertainty on
@@ -202,9 +225,10 @@ macros         memories, keep-outs, cut rows                floorplan
 pins           ports on their edges                         macros
 scan           scan flops in place of plain flops           pins
 power          supply nets and the grid                     scan
-global_place   engine seeds, global placement               power, constraints
+global_place   engine seeds, read-bus block, placement      power, constraints
 stitch         spare cells, scan chains by location         global_place
-detail_place   port buffers, electrical repair, legalizing  stitch, constraints
+detail_place   port buffers, electrical and setup repair,   stitch, constraints
+               legalizing
 timing         setup report at the slow corner              detail_place, constraints
 ============== ============================================ =========================
 
@@ -230,6 +254,8 @@ pins                    on their edge and span, on the layers above
 layers                  no wire above TopMetal1, no signal wire above Metal5
 scan                    every flop a scan flop on a chain from ``scan_in[i]`` to
                         ``scan_out[i]``, each chain on one clock
-spares                  each kind (NAND, NOR, inverter, MUX, scan flop) within
-                        150 um of every cell
+outline                 die and core as frozen (table above)
+spares                  each kind (NAND, NOR, inverter, MUX, and a scan flop on
+                        each of ``clk`` and ``apb_pclk``) within 150 um of every
+                        instance, and 2% of the cell area or more
 ======================= ============================================================

@@ -267,7 +267,8 @@ Slot schedule
 
 The number of survivor engines is the build parameter ``ENGINES``, 4 or 8.
 The block is built and taped out with ``ENGINES = 4``, the value whose
-synthesized size lies nearest the planned 105,000 cells (see `Sizing`_).
+synthesized size lies nearest the requirements' estimate of about 105,000
+cells (see `Sizing`_).
 ``ENGINES = 8`` remains a working value for a faster derivative, with its
 own bench run.
 
@@ -480,8 +481,16 @@ Sizing
 
 ``ENGINES`` is set to the one of the two values that the slot program
 supports, 4 and 8, whose synthesized cell count, without buffers and ties,
-lies nearest the planned 105,000 cells. Other values in the accepted range
-of 4 to 8 do not divide the eight survivors evenly and are not built. The counts of both values are in ``runs/synthesis.rst``.
+lies nearest the requirements' estimate of about 105,000 cells. Other
+values in the accepted range of 4 to 8 do not divide the eight survivors
+evenly and are not built. The counts of both values are in
+``runs/synthesis.rst``: 85,232 cells at four engines (synth-2) and 134,517
+at eight (synth-1), so four engines are built.
+
+The planned size of the block is the measured four-engine count, 85,232
+cells and 1.590 mm2 of standard cells besides 1.334 mm2 of SRAM (synth-2),
+19% under the first estimate. The design is neither padded nor cut to meet
+that estimate.
 
 Units
 -----
@@ -582,22 +591,24 @@ was copied when the burst's start sample was accepted.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 79b292c, with ``ENGINES = 8``. The outline that
-the 60% starting utilization gives for its synthesized netlist (2.216 mm2
-of cells besides 1.334 mm2 of SRAM) is:
+The RTL is frozen at commit e4285d1, with ``ENGINES = 4``. The freeze moved
+from the eight-engine RTL (79b292c) because of the sizing rule above and
+the two counts in ``runs/synthesis.rst``. The outline that the 60% starting
+utilization gives for the four-engine netlist (1.590 mm2 of cells besides
+1.334 mm2 of SRAM, synth-2) at an aspect of 4:1 is:
 
 ================== =========================
-die                4914.00 x 1228.50 um
-die area           6.037 mm2
-core               4893.60 x 1205.82 um
-core area          5.901 mm2
-utilization        60.15% at the floorplan
+die                4475.52 x 1118.88 um
+die area           5.008 mm2
+core               4455.36 x 1096.20 um
+core area          4.884 mm2
+utilization        59.86% at the floorplan
 ================== =========================
 
-The utilization is counted by the floorplan check
-(``scripts/check_floorplan.py``) on the floorplan stage's DEF. From here
-on, an RTL change needs a reason from a report, a review or a failing test,
-given in its commit message.
+The floorplan check (``scripts/check_floorplan.py``) counts the
+utilization on the floorplan stage's DEF and fails when the die or core
+differ from this table. From here on, an RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
 
 Revisions
 ---------

@@ -7,31 +7,41 @@ corners (hold), in ns, from the flow's own timing unless the row names
 sign-off. Areas are standard cells without fill, in mm2. Records of the
 runs that decided something are beside this file.
 
-======= ============================ ================= ======== ======= ======= ========= ===== ======
-run     input                        stage reached     WNS      TNS     hold    overflow  DRC   area
-======= ============================ ================= ======== ======= ======= ========= ===== ======
-synth-1 RTL of 79b292c               synthesis         +0.02    --      --      --        --    2.18
-place-1 RTL before 5c188eb           detailed place    -0.110   -0.110  --      --        --    2.23
-route-1 place-1's flow, scratch      global route      +0.260   0       +0.009  12,987    --    --
-route-2 as route-1, channel fixes    GDS               +0.609   0       +0.038  0         4     2.875
-route-3 power-grid via fix           GDS               +0.609   0       +0.038  0         0     2.875
-route-4 synthesis of 79b292c         GDS               +0.437   0       +0.056  0         2     2.847
-route-5 via stack fix                GDS               +0.496   0       +0.058  0         0     2.856
-sign-5  sign-off of route-5          whole run         record   --      --      --        4     --
-route-6 constant-net buffers gone    GDS               +0.495   0       +0.050  0         0     2.858
-route-7 repair of long wires         GDS               +0.011   0       +0.072  0         0     2.891
-sign-7  sign-off slack of route-7    slack only        -0.28    -2.254  +0.068  --        --    --
-route-8 setup margin 0.3 ns          GDS               +0.552   0       +0.047  0         0     2.873
-sign-8  sign-off slack of route-8    slack only        +0.285   0       +0.047  --        --    --
-sign-8  whole run on route-8         whole run         +0.285   0       +0.047  --        4     2.873
-route-9 rows cut 4 um from memories  GDS               +0.307   0       +0.072  0         0     2.905
-sign-9  sign-off checks of route-9   slack, electrical -0.109   -1.127  --      --        --    --
-eco-1   respin of route-9, sign-off  GDS               -0.109   -1.142  +0.071  --        0     2.905
-drc-9   DRC of route-9               DRC only          --       --      --      --        0     --
-======= ============================ ================= ======== ======= ======= ========= ===== ======
+======== =========================== ================= ====== ====== ====== ======== === =====
+run      input                       stage reached     WNS    TNS    hold   overflow DRC area
+======== =========================== ================= ====== ====== ====== ======== === =====
+synth-1  RTL of 79b292c              synthesis         +0.02  --     --     --       --  2.18
+place-1  RTL before 5c188eb          detailed place    -0.110 -0.110 --     --       --  2.23
+route-1  place-1's flow, scratch     global route      +0.260 0      +0.009 12,987   --  --
+route-2  as route-1, channel fixes   GDS               +0.609 0      +0.038 0        4   2.875
+route-3  power-grid via fix          GDS               +0.609 0      +0.038 0        0   2.875
+route-4  synthesis of 79b292c        GDS               +0.437 0      +0.056 0        2   2.847
+route-5  via stack fix               GDS               +0.496 0      +0.058 0        0   2.856
+sign-5   sign-off of route-5         whole run         record --     --     --       4   --
+route-6  constant-net buffers gone   GDS               +0.495 0      +0.050 0        0   2.858
+route-7  repair of long wires        GDS               +0.011 0      +0.072 0        0   2.891
+sign-7   sign-off slack of route-7   slack only        -0.28  -2.254 +0.068 --       --  --
+route-8  setup margin 0.3 ns         GDS               +0.552 0      +0.047 0        0   2.873
+sign-8   sign-off slack of route-8   slack only        +0.285 0      +0.047 --       --  --
+sign-8   whole run on route-8        whole run         +0.285 0      +0.047 --       4   2.873
+route-9  rows cut 4 um from memories GDS               +0.307 0      +0.072 0        0   2.905
+sign-9   sign-off checks of route-9  slack, electrical -0.109 -1.127 --     --       --  --
+eco-1    respin of route-9, sign-off GDS               -0.109 -1.142 +0.071 --       0   2.905
+drc-9    DRC of route-9              DRC only          --     --     --     --       0   --
+route-10 flow of 0e22a07, 8 engines  GDS               +0.105 0      +0.087 0        0   --
+sign-10  route-10, sign-off checks   slack, electrical +0.186 0      +0.087 --       --  --
+synth-2  RTL of e4285d1, 4 engines   synthesis         +0.03  --     --     --       --  1.59
+place-11 synth-2, no setup repair    detailed place    -2.538 -316.4 --     --       --  --
+place-11 setup repair at placement   detailed place    +0.503 0      --     --       --  --
+place-11 read-bus registers held     detailed place    +0.279 0      --     --       --  --
+route-11 place-11 held, a875ea3      GDS               +0.233 0      +0.088 0        0   2.173
+sign-11  whole run on route-11       whole run         +0.329 0      +0.081 --       0   2.173
+eco-2    respin of route-11, b89f4e3 GDS               +0.232 0      +0.088 --       0   2.173
+======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
 markers in the sign-off rows. The n-well spacing fix is in ``drc_nwell.rst``. Routes 1 to 6 are described in
 ``route.rst``, the sign-off runs in ``signoff.rst``, the first synthesis
 and the engine count in ``synthesis.rst``, the mutation runs in
-``mutants.rst``, and the metal-only respin in ``respin.rst``.
+``mutants.rst``, the metal-only respin in ``respin.rst``, and the four-engine layout and
+its sign-off in ``closure.rst``.

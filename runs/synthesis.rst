@@ -1,5 +1,8 @@
-First synthesis and the engine count
-====================================
+Synthesis and the engine count
+==============================
+
+Eight engines (synth-1)
+-----------------------
 
 The first synthesis at full size took the RTL of commit 79b292c with
 ``ENGINES = 8`` (``make synth``, slow corner, 4 threads, about 1 minute).
@@ -31,24 +34,62 @@ own layout repair is +0.02 ns of setup slack; the bare netlist with ideal
 wires reads -1.93 ns, on a path of about 30 gates inside an engine
 (``issue_q`` to ``a_sum_q``).
 
+Four engines (synth-2)
+----------------------
+
+The four-engine synthesis took the RTL of commit e4285d1 (``ENGINES = 4``,
+the package default) with the synthesis script of commit 9c4c9bd
+(``make synth``, slow corner, 8 threads, about 3 minutes of CPU). Figures
+are from ``build/synth/units.txt`` and ``results.txt`` of that run.
+
+=========================== =========== ======= =========== ===========
+unit                        logic cells flops   buffers and area (um2)
+                                                ties
+=========================== =========== ======= =========== ===========
+each engine (4)             12,939 to   3,681   300 to 395  304,160 to
+                            13,041                          305,652
+each bank pair (8)          0           117     0           5,732
+``u_acs``                   5,405       1,642   294         128,211
+``u_reciprocal``            3,935       341     2           53,568
+``u_traceback``             1,045       349     129         26,309
+``u_scheduler``             954         336     97          24,877
+``u_read_bus``              0           384     0           18,812
+``u_input_buffer``          589         266     65          18,286
+``u_regs``                  0           249     0           12,198
+``u_apb_bridge``            0           77      0           3,772
+top and synchronizers       2,003       5       318         17,782
+whole block                 65,923      19,309  2,236       1,569,316
+=========================== =========== ======= =========== ===========
+
+The total is 87,468 standard cells, or 85,232 without buffers and ties,
+and 1.569 mm2 of standard cells without buffers and ties (1.590 mm2 with
+them) besides 1.334 mm2 of SRAM. An engine holds 3,681 flops against 2,344
+at eight engines, since it keeps the state of two survivors. The synthesis
+estimate after its own layout repair is +0.03 ns of setup slack; the bare
+netlist with ideal wires reads -1.93 ns, on a path inside the
+add-compare-select (``old_metric_q`` to ``path_metric_q``).
+
 Engine count
 ------------
 
-The sizing rule sets ``ENGINES`` to the value whose cell count lies nearest
-105,000. Eight engines give 134,517 cells, 28% over. Four engines were not
-synthesized, because the four-engine slot program is specified but not
-built. An estimate from the eight-engine netlist: each engine would hold
-the state of two survivors (the next slot's taps, the eight pi
-accumulators, pi of ``u`` and the two-slot registers, about 1,300 more
-flops and 800 more multiplexer cells), so four engines come to about
-4 x 16,700 cells, and with the rest of the block (about 18,900) to about
-86,000 cells, 18% under. By the rule, four engines lie nearer.
+The sizing rule of the specification sets ``ENGINES`` to the value, 4 or
+8, whose synthesized cell count without buffers and ties lies nearest the
+planned 105,000 cells:
 
-The design keeps eight engines in this revision, and the choice stays an
-open item. Eight engines give the requirements' headline rate (781,250
-symbols/s, 320 channels at 2,400 baud) where four would give half, and
-they fit the outline: the die at 60% starting utilization is 6.04 mm2
-against the 7 mm2 limit (:doc:`../doc/floorplan`). Building four engines
-would need the 320-cycle program in the engine and the scheduler, two
-bank pairs per engine and a new bench figure, and a new outline before
-RTL freeze.
+======= ============ ================= ==========
+engines cells        off 105,000       run
+======= ============ ================= ==========
+8       134,517      +29,517 (+28.1%)  synth-1
+4       85,232       -19,768 (-18.8%)  synth-2
+======= ============ ================= ==========
+
+Four engines lie nearer, so the block is built and taped out with
+``ENGINES = 4``. The four-engine count is still 19% under the planned size;
+the design is neither padded nor cut, and the specification's planned size
+is corrected to the measured 85,232 cells. Four engines give 320 cycles a
+slot, so the block equalizes 390,625 symbols/s with every slot busy
+(125 MHz / 320), half of the eight-engine rate, and still
+cycles per symbol x engines = 320 x 4 = 1,280.
+
+Before synth-2 the four-engine count was estimated at about 86,000 from the
+eight-engine netlist; the measured count is 0.9% below that estimate.

@@ -244,6 +244,13 @@ def lef_files(settings):
     return files
 
 
+# The outline frozen with the RTL of commit e4285d1 (four engines): die and core in um. A netlist
+# that gives another outline at the starting utilization is a change after the freeze.
+FROZEN_RTL = "e4285d1"
+FROZEN_DIE = (4475.52, 1118.88)
+FROZEN_CORE = (4455.36, 1096.20)
+
+
 def check_outline(report, settings, floorplan, masters):
     area = 0.0
     for master, _ in floorplan.components.values():
@@ -258,6 +265,14 @@ def check_outline(report, settings, floorplan, masters):
     aspect = (dx1 - dx0) / (dy1 - dy0)
     report.check("aspect", abs(aspect / settings["die_aspect"] - 1) <= 0.01,
                  f"die {dx1 - dx0:.2f} x {dy1 - dy0:.2f} um, {aspect:.3f}:1")
+
+    die = (dx1 - dx0, dy1 - dy0)
+    core = (x1 - x0, y1 - y0)
+    frozen = all(abs(a - b) < 0.005 for a, b in zip(die + core, FROZEN_DIE + FROZEN_CORE))
+    report.check("outline frozen", frozen,
+                 f"die {die[0]:.2f} x {die[1]:.2f} um, core {core[0]:.2f} x {core[1]:.2f} um"
+                 + ("" if frozen else f", frozen with the RTL of {FROZEN_RTL} at die {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um,"
+                    f" core {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um"))
 
 
 def check_macros(report, settings, design, masters):

@@ -1,0 +1,90 @@
+Four-engine layout and sign-off
+===============================
+
+Synthesis synth-2 (RTL of e4285d1, ``runs/synthesis.rst``) was laid out on
+the outline that the 60% starting utilization gives it (die 4475.52 x
+1118.88 um, core 4455.36 x 1096.20 um, 59.86%), with one column per engine.
+
+Placement (place-11)
+--------------------
+
+The first placement read -2.538 ns (TNS -316.4 ns) at the slow corner:
+
+.. code-block:: text
+
+   u_scheduler.desc_u_q[77]  (x 2006)  ->  engine 0 (x 805)  ->  engine 0 cell at x 1995  ->  a_sum_q[21] (x 291)
+   max_length23847..23849  sg13g2_buf_1   0.478 0.475 0.485 ns
+   max_length27322..27325  sg13g2_buf_1   0.402 0.405 0.406 0.429 ns
+   u_read_bus.bus_word_q[316] placed at x 4009, beside survivor 6's stack; read by all four engines
+
+Long nets left placement as chains of the smallest repeater, and the
+read-bus registers stood beside their own stacks. Setup repair at the
+detailed placement stage gave +0.503 ns; holding the 384 read-bus registers
+in the centre column during global placement as well gave +0.279 ns, on the
+sample buffer's read path (6.95 ns clock to output), which the memories'
+0.5 ns clock lead eases after the tree. The second was kept, since it puts
+the read bus where the floorplan places it. Both are in commit a875ea3.
+
+Routing (route-11)
+------------------
+
+Global routing ended with 3 gcell edges over the adjusted capacity by 3
+tracks, all with free tracks, and no overflow; the tightest area is
+(777.6, 964.8)-(806.4, 993.6) um, at the mouth of the north stack of engine
+0, at 134% of what detailed routing fills, with 0.8% of the die above 100%.
+Layer use: Metal2 22.4%, Metal3 25.7%, Metal4 22.8%, Metal5 23.6%. The
+middle band, where the read buses cross, holds no gcell over capacity.
+Detailed routing left no marker. The flow's own extracted timing:
+
+.. code-block:: text
+
+   slow  setup worst    0.233 ns  total      0.000 ns
+   slow  hold  worst    0.224 ns  total      0.000 ns
+   fast  setup worst    2.728 ns  total      0.000 ns
+   fast  hold  worst    0.088 ns  total      0.000 ns
+   slow  limits slew violations 0, capacitance violations 0, fanout violations 0, worst slew 0.797 of 1.000
+   router markers 0, antenna violations 0
+
+The floorplan check passed 80 of 80 rules on route-11 (outline frozen,
+spares of every kind within 119.2 um, 2.34% of cell area), and the routed
+check passed (spares within 124.0 um on ``final.def``, 2.22%).
+
+Whole sign-off (sign-11)
+------------------------
+
+``signoff run signoff/peridot_mlse.toml -D layout=build/flow -j 6 --record``
+on route-11, at commit a875ea3 with the pending rows of that commit:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  electrical   19 of 20 items passed
+         fail pending/slew/*: nothing fails under the pending row peridot_mlse:electrical:slew/*: remove the row
+   ERROR ir           0 of 2 items passed
+         error drop/VDD: power.sources: ['TopMetal1', 2815.16, 1100.0] lies on no wire of VDD
+   FAIL  mutants      1 of 2 items passed
+         fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   figures: setup_slack_ns=0.32904 hold_slack_ns=0.081133 power_mw=152.09 die_area_um2=5.0076e+06
+   SIGNOFF FAIL peridot_mlse (not signed off): 26 passed; failed: mutants, ir, electrical
+
+Of the three, electrical failed only on the stale pending row, which is
+removed, and the IR check read feed points written for the eight-engine
+outline. They were written again from route-11 (``make feed-points``) and
+the IR check run alone (ir-11, ``--only ir``) passed: 0.064% drop,
+0.765 mV. The mutant score is open: six drawn mutants survive the bench
+(listed in ``signoff/pending``), and no better test was written in this
+session. No whole run was repeated after these changes.
+
+Respin on route-11 (eco-2)
+--------------------------
+
+``make respin`` at commit b89f4e3 on route-11: change 1 takes no spare
+cell, change 2 takes 14 (1 inverter, 2 scan flops, 3 multiplexers, 8
+inverters as repeaters), 38 nets routed again, no router marker or
+antenna, no slew, capacitance or fanout miss at either corner, setup
++0.232 ns and hold +0.088 ns by the flow's timing, and the XOR of 241
+layers below Metal1 against route-11's GDS finds no difference. The
+respin's own sign-off and proofs were not run on it in this session.
