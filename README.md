@@ -1,70 +1,58 @@
 # Peridot-MLSE
 
 Peridot-MLSE is a reduced-state, delayed-decision maximum-likelihood
-sequence estimator for 8-PSK HF bursts. Eight survivor engines track each
-trellis state's own eight-tap channel with an exponentially weighted RLS,
-four bursts are interleaved, and decisions leave in beats of eight after a
-32-symbol traceback. It is one hardened block in IHP SG13G2 at 125 MHz with
-eighteen SRAM macros, in a 4:1 strip between burst capture (north) and the
-deinterleaver (south).
+sequence estimator for 8-PSK HF bursts. Four survivor engines, each serving
+two trellis states, track each state's own eight-tap channel with an
+exponentially weighted RLS, four bursts are interleaved, and decisions leave
+in beats of eight after a 32-symbol traceback. It is one hardened block in
+IHP SG13G2 at 125 MHz with eighteen SRAM macros, in a 4:1 strip between
+burst capture (north) and the deinterleaver (south).
 
 ![Routed layout](doc/layout_routed_small.png)
 
-**Status: not signed off.** The RTL (frozen at commit 79b292c), the
-testbench and the layout flow run at full size to a routed GDS, and the
-whole sign-off command has been run on the routed layout; what still
-fails is listed in `signoff/pending` and below. The layout figures come
-from run route-8 (`runs/runs.rst`), made with the flow scripts of commit
-58944ff (unchanged since), and the sign-off figures from run sign-8
-(`runs/signoff.rst`) on that layout.
+**Status: not signed off.** The RTL is frozen at commit e4285d1 (four
+engines). The layout figures come from run route-11, made with the flow of
+commit a875ea3, and the sign-off figures from the whole run sign-11 on it
+(`runs/closure.rst`), which ended `SIGNOFF FAIL` on three checks: a stale
+pending row (since removed), feed points of the old outline (written again
+in commit 02eeecc; the IR check alone, run ir-11, passes) and the mutant
+score. No whole run has been made since those two fixes.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 125 MHz | setup slack +0.285 ns, every mode and corner | sign-8 `slack` |
-| hold, slow and fast | 0.05 ns uncertainty | hold slack +0.047 ns | sign-8 `slack` |
-| APB clock | 50 MHz, asynchronous | met; crossings 8 of 8 | sign-8 |
-| scan shift | 25 MHz | met; every chain flushed | sign-8, `make scan-sim` |
-| throughput | cycles per symbol x engines at most 1,280 | 160 x 8 = 1,280 | bench `test=workload` |
-| engines | 4 to 8 | 8 | bench |
-| cells | about 105,000 | 134,517 synthesized (buffers and ties aside) | `runs/synthesis.rst` |
-| die area | at most 7 mm2, 4:1 | 4914.0 x 1228.5 um, 6.04 mm2 | floorplan check |
-| starting utilization | 60% | 60.15% | floorplan check |
-| routing layers | Metal1 to Metal5 and TopMetal1 | no signal above Metal5 | sign-off `routing` |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses | 0.08% (0.97 mV) | sign-8 `ir` |
-| spares | 2% of cell area, each kind within 150 um | 1.95%, worst 142 um | floorplan check |
-| router DRC, antennas | none | 0, 0 | `build/flow/final.txt` |
-| DRC (IHP deck, without the extra rules) | no marker | 4 markers of NW.b1 | sign-8 `drc` |
-| LVS | clean | clean | sign-8 `lvs` |
-| slew, capacitance, fanout | Liberty and SDC limits | 10 pins over 1 ns slew at the slow corner | sign-8 `electrical` |
-| power (workload) | -- | 209.9 mW | sign-8 `power` |
-| coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | `runs/mutants.rst` |
+| core clock, slow corner, 5% OCV | 125 MHz | setup slack +0.329 ns, every mode and corner (39 of 39) | sign-11 `slack` |
+| hold, slow and fast | 0.05 ns uncertainty | hold slack +0.081 ns | sign-11 `slack` |
+| APB clock | 50 MHz, asynchronous | met; crossings 8 of 8 | sign-11 |
+| throughput | cycles per symbol x engines at most 1,280 | 320 x 4 = 1,280 | sign-11 `bench` |
+| engines | 4 to 8, by the sizing rule | 4 (8 kept as a working value, bench-e8 160 x 8) | `runs/synthesis.rst` |
+| cells | about 105,000 (planned size corrected to the measured 85,232) | 85,232 synthesized (buffers and ties aside) | synth-2 |
+| die area | at most 7 mm2, 4:1 | 4475.52 x 1118.88 um, 5.008 mm2 | floorplan check |
+| starting utilization | 60% | 59.86% | floorplan check |
+| static IR drop | 3% per rail | 0.064% (0.765 mV) | ir-11 (`--only ir`) |
+| spares | 2% of cell area, each kind within 150 um | 2.22%, worst 124.0 um on the routed DEF | routed check, route-11 |
+| router DRC, antennas | none | 0, 0 | route-11 |
+| DRC (IHP deck, without the extra rules) | no marker | pass | sign-11 `drc` |
+| LVS | clean | clean | sign-11 `lvs` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | sign-11 `electrical` |
+| power (workload) | -- | 152.1 mW | sign-11 `power` |
+| mutants | 85% of the drawn ones | 24 of 30 (80%), **open** | sign-11 `mutants` |
+| metal-only respin | at most 30 gates a change, masks below Metal1 kept | change 1: 0 spares, change 2: 14; XOR 0 of 241 layers differ | eco-2 |
 
 ## What is open
 
-- Sign-off verdict of sign-8: `SIGNOFF FAIL`, 27 checks passed, DRC
-  failed and electrical open (`runs/signoff.rst`).
-- DRC: four NW.b1 markers, where the top row of each north bank-stack
-  channel comes within 1.565 um of the memory's n-well (1.8 um needed).
-- Slew: after setup repair, 10 pins of the routed layout exceed the 1 ns
-  limit at the slow corner (worst 1.28 ns); the flow's own extraction reads
-  them under it.
-- Spares: on the placed layout some repair buffers lie up to 171.7 um from
-  the nearest spare of a kind, against 150 um.
-- Engine count: eight engines give 134,517 cells against about 105,000;
-  four, estimated at about 86,000, would be nearer but are specified and
-  not built (`runs/synthesis.rst`).
+- Mutants: 6 of 30 drawn mutants survive the bench (80%, 85% needed); they
+  are listed in `signoff/pending`. No better test has been written yet.
+- No whole sign-off run has been made after the feed-point fix; SIGNOFF
+  PASS has not been reached.
+- The respin (eco-2) has been laid out and compared below Metal1, but its
+  own sign-off (`signoff/peridot_mlse_respin.toml`), its equivalence proof
+  and its bench mutants have not been run on the four-engine base.
+- Hand-off views (`make handoff`) and the integration notes have not been
+  regenerated for the four-engine outline; release 1.0 is not made.
 - DRC runs without the kit's extra rules, which had not finished after
-  105 minutes on this die.
-- A trial layout with rows cut 4 um from the memories (route-9) cleared
-  the slew misses but missed setup by 0.109 ns on the path that gathers
-  the engines' saturation events into STATUS in one cycle; registering
-  that event in the centre column is the next RTL change.
-- The metal-only respin has not been started.
-
-Each of these stands in `signoff/pending` with its figure.
+  105 minutes on the eight-engine die.
 
 ## Running it
 
