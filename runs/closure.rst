@@ -87,4 +87,7 @@ inverters as repeaters), 38 nets routed again, no router marker or
 antenna, no slew, capacitance or fanout miss at either corner, setup
 +0.232 ns and hold +0.088 ns by the flow's timing, and the XOR of 241
 layers below Metal1 against route-11's GDS finds no difference. The
-respin's own sign-off and proofs were not run on it in this session.
+respin netlist was proved equal to the synthesis of the patched RTL, and
+that synthesis to the patched RTL (``make equiv-respin``, both EQUIVALENT,
+scan_en and scan_mode held at 0). The respin's own sign-off was not run on
+it.

@@ -46,9 +46,11 @@ score. No whole run has been made since those two fixes.
   are listed in `signoff/pending`. No better test has been written yet.
 - No whole sign-off run has been made after the feed-point fix; SIGNOFF
   PASS has not been reached.
-- The respin (eco-2) has been laid out and compared below Metal1, but its
-  own sign-off (`signoff/peridot_mlse_respin.toml`), its equivalence proof
-  and its bench mutants have not been run on the four-engine base.
+- The respin (eco-2) has been laid out, compared below Metal1 and proved
+  equal to the patched RTL (`make equiv-respin` at b89f4e3: both proofs
+  equivalent, with scan_en and scan_mode held at 0), but its own sign-off
+  (`signoff/peridot_mlse_respin.toml`) and its bench mutants have not been
+  run on the four-engine base.
 - Hand-off views (`make handoff`) and the integration notes have not been
   regenerated for the four-engine outline; release 1.0 is not made.
 - DRC runs without the kit's extra rules, which had not finished after
