@@ -59,6 +59,10 @@ if {$bus_register_block} {
     $inst setPlacementStatus FIRM
     lappend bus_registers $inst
   }
+  # a renamed register would otherwise leave the block empty without a word
+  if {[llength $bus_registers] != 8 * 48} {
+    error "read-bus block: found [llength $bus_registers] registers u_read_bus.bus_word_q\[*\], expected [expr {8 * 48}]"
+  }
   puts [format "read-bus registers held: %d in %.0f x %.0f um at (%.0f, %.0f)" [llength $bus_registers] \
     [expr {$columns * $bus_register_pitch_x}] [expr {$bits_per_column * $bus_register_rows * $row}] $block_x0 $block_y0]
 }
