@@ -68,6 +68,7 @@
       "+test=known",
       "+test=same_tag",
       "+test=sequence",
+      "+test=clamps",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers"

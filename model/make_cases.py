@@ -28,8 +28,18 @@ CHANNEL_F = (4.35, cmath.rect(0.88, cmath.pi / 4), 0.0, 0.0, 0.0, 0.0, 0.0, 0.0)
 CHANNEL_G = (5.6, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0)
 DIAGONAL = (1, 3, 5, 7)
 
+# Each engine ORs the clamps of its own survivors into STATUS.DATA_SATURATED. A clamps case holds
+# one blind burst of random samples whose clamps fall on two survivors only, the pair that one
+# engine serves at four engines, so that every engine's flag must set the bit alone.
+CLAMP_STATES = {
+    "clamp_s01": (0, 8, 0x200000, 4, 579769730, {0, 1}),
+    "clamp_s23": (1, 8, 0x400000, 5, 220742070, {2, 3}),
+    "clamp_s45": (2, 6, 0x400000, 5, 121314010, {4, 5}),
+    "clamp_s67": (3, 6, 0x400000, 8, 183604168, {6, 7}),
+}
+
 # cases whose bursts are meant to clamp, and those whose reciprocal is meant to saturate
-SATURATING = ("sequence", "recip_saturation")
+SATURATING = ("sequence", "recip_saturation") + tuple(CLAMP_STATES)
 RECIPROCAL_SATURATING = ("recip_saturation",)
 
 # cases that only the respin revision decides as written; a base case that the respin decides
@@ -235,6 +245,19 @@ def case_recip_saturation():
         "blind random burst on tag 0, LAMBDA 3 and DELTA 32, whose reciprocal saturates from symbol 11 to its end"
 
 
+def case_clamps(name):
+    tag, shift, delta, length, seed, states = CLAMP_STATES[name]
+    generator = random.Random(seed)
+    words = []
+    for n in range(length):
+        sample_i = generator.randrange(-32767, 32768)
+        sample_q = generator.randrange(-32767, 32768)
+        words.append(model.pack_sample(sample_i, sample_q, tag, n == 0, n == length - 1))
+    survivors = " and ".join(str(state) for state in sorted(states))
+    return registers(shift, delta), words, [], \
+        f"blind random burst on tag {tag}, LAMBDA {shift}, whose only clamps are in survivors {survivors}"
+
+
 CASES = {
     "workload": case_workload,
     "multipath": case_multipath,
@@ -249,6 +272,8 @@ CASES = {
     "known_data": case_known_data,
     "recip_saturation": case_recip_saturation,
 }
+for clamp_name in CLAMP_STATES:
+    CASES[clamp_name] = lambda clamp_name=clamp_name: case_clamps(clamp_name)
 
 
 def case_revision(name):
@@ -268,6 +293,8 @@ def build_case(name, revision=None):
     if stream.recip_saturated != (name in RECIPROCAL_SATURATING):
         raise ValueError(f"case {name} {'does not saturate' if name in RECIPROCAL_SATURATING else 'saturates'}"
                          " the reciprocal")
+    if name in CLAMP_STATES and stream.clamped_states != CLAMP_STATES[name][-1]:
+        raise ValueError(f"case {name} clamps in survivors {sorted(stream.clamped_states)}")
     if any(burst is not None for burst in stream.open):
         raise ValueError(f"case {name} leaves a burst open")
     beats = stream.beats_by_tag()
@@ -382,6 +409,14 @@ error of a wrong survivor towards the 18-bit limit. In ``multipath`` only
 the partial sums of the e operation cross it, so STATUS.DATA_SATURATED
 must stay clear, while in ``sequence`` the error itself is clamped and
 sets it.
+
+STATUS.DATA_SATURATED is the OR of one flag in each engine, so a case in
+which every survivor clamps shows only that some engine sets it. Each
+``clamp_`` case holds one short blind burst of random samples whose clamps
+fall on two survivors only, the pair that one engine serves at four
+engines; the generator stops if the model finds a clamp on any other
+survivor. The ``clamps`` run plays the four in turn and clears STATUS
+before each, so each engine's flag must set the bit alone.
 
 {chr(10).join(table)}
 """

@@ -359,6 +359,8 @@ class BurstEqualizer:
         self.winners = []
         self.saturated = False
         self.recip_saturated = False
+        # survivors whose tracker update clamped, for the cases that must clamp on one engine only
+        self.clamped_states = set()
         self.taps = [initial_taps() for _ in range(STATES)]
         self.matrices = [initial_matrix(delta) for _ in range(STATES)]
         self.histories = [0] * STATES
@@ -385,6 +387,8 @@ class BurstEqualizer:
             x = regressor(j, self.histories[w], n)
             taps, matrix, detail = tracker_update(r, self.taps[w], self.matrices[w], x, self.shift)
             self.saturated |= any(detail["clamps"])
+            if any(detail["clamps"]):
+                self.clamped_states.add(j)
             self.recip_saturated |= detail["recip_saturated"]
             new_taps.append(taps)
             new_matrices.append(matrix)
@@ -476,6 +480,7 @@ class SampleStream:
         self.sequence_error = False
         self.data_saturated = False
         self.recip_saturated = False
+        self.clamped_states = set()
 
     def write(self, address, data):
         address &= 0xFFC
@@ -517,6 +522,7 @@ class SampleStream:
         self.beats += beats
         self.data_saturated |= burst.saturated
         self.recip_saturated |= burst.recip_saturated
+        self.clamped_states |= burst.clamped_states
         if sample["end"]:
             self.open[tag] = None
         return beats

@@ -1034,7 +1034,7 @@ module peridot_mlse_tb;
   endtask
 
   task automatic test_cases();
-    string       names [2];
+    string       names [4];
     int          count;
     int          mode;
     int          sink;
@@ -1080,6 +1080,14 @@ module peridot_mlse_tb;
       "same_tag": begin
         names[1] = "short_bursts";
         count = 2;
+      end
+      // each case clamps on the survivors of one engine only, and STATUS is cleared before each
+      "clamps": begin
+        names[0] = "clamp_s01";
+        names[1] = "clamp_s23";
+        names[2] = "clamp_s45";
+        names[3] = "clamp_s67";
+        count = 4;
       end
       "noisy", "known", "sequence": ;
       default: fail($sformatf("unknown run %s", test_name));
