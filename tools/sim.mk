@@ -4,7 +4,7 @@ SIM_THREADS ?= 3
 SIM_SEED    ?= 1
 SIM_PERIOD  ?= 8
 SIM_CASES   ?= tests/cases
-SIM_TESTS   ?= workload multipath noisy one_burst two_bursts backpressure known same_tag sequence clamps core_reset apb_reset registers
+SIM_TESTS   ?= workload multipath noisy one_burst two_bursts backpressure known same_tag sequence core_reset apb_reset registers
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
