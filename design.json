@@ -68,7 +68,6 @@
       "+test=known",
       "+test=same_tag",
       "+test=sequence",
-      "+test=clamps",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers"

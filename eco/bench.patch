@@ -50,17 +50,17 @@
 -    if (value !== {19'd0, 1'b0, 4'(open_mask(open_model)), 6'd0, case_status})
 +    if (value !== {19'd0, 1'b0, 4'(open_mask(open_model)), 5'd0, case_status})
        fail($sformatf("case %s: STATUS reads %h, expected events %b and open bursts %b",
-@@ -1071,3 +1078,3 @@
+@@ -1093,3 +1100,3 @@
        end
--      "noisy", "known", "sequence": ;
-+      "noisy", "known", "sequence", "known_data": ;
+-      "noisy", "known": ;
++      "noisy", "known", "known_data": ;
        default: fail($sformatf("unknown run %s", test_name));
-@@ -1452,3 +1459,3 @@
+@@ -1474,3 +1481,3 @@
      apb_write(ADDR_PREAMBLE0, 32'h0000_0000);
 -    expect_beat(make_beat(0, 1, 1'b1, 24'd0));
 +    expect_beat(make_beat(0, 1, 1'b1, 24'd5));
      inject_soon(make_sample(0, 1'b1, 1'b1, 1'b1, 5, 16'h1234, 16'hF00D));
-@@ -1614,2 +1621,131 @@
+@@ -1636,2 +1643,131 @@
  
 +  // The saturating case again, started on the slot phase of the last beat before it so that
 +  // every replay runs in the same cycles, with a write that clears RECIP_SATURATED planned at a
@@ -192,7 +192,7 @@
 +  endtask
 +
    // short run for the four-state check
-@@ -1713,2 +1849,3 @@
+@@ -1735,2 +1871,3 @@
        "xprop":      test_xprop();
 +      "recip_status": test_recip_status();
        default:      test_cases();

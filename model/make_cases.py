@@ -415,8 +415,9 @@ which every survivor clamps shows only that some engine sets it. Each
 ``clamp_`` case holds one short blind burst of random samples whose clamps
 fall on two survivors only, the pair that one engine serves at four
 engines; the generator stops if the model finds a clamp on any other
-survivor. The ``clamps`` run plays the four in turn and clears STATUS
-before each, so each engine's flag must set the bit alone.
+survivor. The ``sequence`` run plays the four in turn before ``sequence``
+and clears STATUS before each, so each engine's flag must set the bit
+alone.
 
 {chr(10).join(table)}
 """

@@ -1034,7 +1034,7 @@ module peridot_mlse_tb;
   endtask
 
   task automatic test_cases();
-    string       names [4];
+    string       names [5];
     int          count;
     int          mode;
     int          sink;
@@ -1081,15 +1081,17 @@ module peridot_mlse_tb;
         names[1] = "short_bursts";
         count = 2;
       end
-      // each case clamps on the survivors of one engine only, and STATUS is cleared before each
-      "clamps": begin
+      // Each clamps case clamps on the survivors of one engine only, and STATUS is cleared
+      // before each. The case sequence comes last, as its STATUS checks follow the loop.
+      "sequence": begin
         names[0] = "clamp_s01";
         names[1] = "clamp_s23";
         names[2] = "clamp_s45";
         names[3] = "clamp_s67";
-        count = 4;
+        names[4] = "sequence";
+        count = 5;
       end
-      "noisy", "known", "sequence": ;
+      "noisy", "known": ;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
