@@ -29,6 +29,8 @@ help:
 	@echo "make ci          the checks that CI runs"
 	@echo "make signoff     the whole sign-off run"
 	@echo "make respin      metal-only respin of the routed base, its GDS and the XOR below Metal1"
+	@echo "make respin-signoff  the respin's whole sign-off run (make signoff runs it after the base's)"
+	@echo "make handoff     hand-off views of both revisions"
 	@echo "make redo-STAGE  run one stage again, such as redo-pins or redo-cts"
 
 # layout stages, each reading the database of the one before
@@ -153,10 +155,12 @@ bench: sim-run
 
 # sign-off
 .PHONY: signoff signoff-early
+# both revisions: the base, then the respin laid out on the base's routed database
 signoff: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)
 	$(MAKE) --no-print-directory scan-sim clock-report sim-xcheck
 	python3 scripts/check_routed.py $(FLOW_DIR)/final.txt
+	$(MAKE) --no-print-directory respin-signoff
 
 signoff-early: $(FLOW_DIR)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
@@ -206,13 +210,19 @@ ci-model:
 # hand-off views of the routed block, one session a corner
 HANDOFF_CORNERS := slow typ fast
 .PHONY: handoff
-handoff: $(FLOW_DIR)/final.gds
+# each revision's views are written beside its routed database, in handoff/
+define handoff_views
 	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "hand-off views, $$corner corner"; \
-	  HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(FLOW_DIR)/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/handoff_$$corner.log; exit 1; }; \
+	  echo "hand-off views of $(1), $$corner corner"; \
+	  FLOW_BUILD=$(1) HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(1)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(1)/handoff_$$corner.log; exit 1; }; \
 	done
-	@ls $(FLOW_DIR)/handoff
+	@ls $(1)/handoff
+endef
+
+handoff: $(FLOW_DIR)/final.gds
+	$(call handoff_views,$(FLOW_DIR))
+	$(MAKE) --no-print-directory respin-handoff
 
 # generated from the routed layout and committed: power feed points for sign-off, pin order
 .PHONY: feed-points pin-order
@@ -260,3 +270,15 @@ respin-bench: respin-rtl
 
 respin-function: respin-rtl
 	signoff run $(RESPIN_SIGNOFF) --only design,bench,coverage,mutants -j 4 --out build/signoff/respin_function
+
+# the respin's whole sign-off and hand-off views; respin-rtl rewrites only what changed, so the
+# respin's synthesis and layout are redone only after a change of the patches or of the base
+.PHONY: respin-signoff respin-handoff respin-layout
+respin-layout: respin-rtl
+	$(MAKE) --no-print-directory respin-synth $(RESPIN_FLOW_DIR)/xor.txt
+
+respin-signoff: respin-layout
+	signoff run $(RESPIN_SIGNOFF)
+
+respin-handoff: respin-layout
+	$(call handoff_views,$(RESPIN_FLOW_DIR))
