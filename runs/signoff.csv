@@ -15,3 +15,19 @@ peridot_mlse,symbol_cycles_times_engines,1280
 peridot_mlse,synth_cells,87468
 peridot_mlse,timed_endpoints,83858
 peridot_mlse,wire_length_um,7.64245e+06
+peridot_mlse_respin,bench_cycles_per_symbol,320
+peridot_mlse_respin,bench_engines,4
+peridot_mlse_respin,cell_area_um2,2.17259e+06
+peridot_mlse_respin,core_area_um2,4.88397e+06
+peridot_mlse_respin,die_area_um2,5.00757e+06
+peridot_mlse_respin,excepted_endpoints,3512
+peridot_mlse_respin,exceptions,14
+peridot_mlse_respin,hold_slack_ns,0.081133
+peridot_mlse_respin,max_delays_ns,8
+peridot_mlse_respin,period_ns,8
+peridot_mlse_respin,power_mw,152.093
+peridot_mlse_respin,setup_slack_ns,0.327613
+peridot_mlse_respin,symbol_cycles_times_engines,1280
+peridot_mlse_respin,synth_cells,87266
+peridot_mlse_respin,timed_endpoints,83866
+peridot_mlse_respin,wire_length_um,7.64763e+06
