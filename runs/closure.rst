@@ -91,3 +91,64 @@ respin netlist was proved equal to the synthesis of the patched RTL, and
 that synthesis to the patched RTL (``make equiv-respin``, both EQUIVALENT,
 scan_en and scan_mode held at 0). The respin's own sign-off was not run on
 it.
+
+Second whole run (sign-12) and the respin's (rsign-1)
+-----------------------------------------------------
+
+The build folder was empty at the start of this run, so synthesis
+(synth-2), the layout (route-11) and the respin (eco-2) were made again
+from the committed scripts (flow of commit 98a5201). All three came out
+the same as before, figure for figure: setup +0.233 ns and hold +0.088 ns
+by the flow's timing, 116,183 cells, no router marker; eco-2 again took
+0 and 14 spares and its XOR found no layer below Metal1 different.
+
+The mutant score was then raised by a better test (``runs/mutants.rst``,
+commit da6d64e), and both revisions were run whole:
+``signoff run signoff/peridot_mlse.toml -D layout=build/flow -j 6 --record``
+(sign-12, at commit 645595f) and
+``signoff run signoff/peridot_mlse_respin.toml -j 6 --record`` (rsign-1,
+same commit), side by side, about 48 minutes each. Excerpt of sign-12:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VDD 0.06375 % (at most 3), 0.765 mV; drop/VSS 0.061417 %, 0.737 mV
+   PASS  power        4 of 4 items passed
+         total 152.1 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   OPEN  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   figures: setup_slack_ns=0.32904 hold_slack_ns=0.081133 power_mw=152.09 die_area_um2=5.0076e+06
+   SIGNOFF OPEN peridot_mlse (not signed off): 28 passed; open: mutants;
+     not applicable: frozen, rebuilt, levels, faults, record
+
+The ``rtl`` check passed with a note that it is not a full proof: 490 of
+61,949 compare points rest on 20,000 random cycles rather than on a proof
+(engine 0's ``a_sum_q`` and CMAC ``k1_q`` bits among them); the ``equiv``
+check of the netlist against the synthesis is a proof.
+
+rsign-1 passed the same checks and also ``frozen`` (8 of 8: placement,
+base layers, clock tree, pins, pin order, outline, TopMetal1 and TopVia1
+unchanged against route-11) and the respin's goals (7 of 7, no cell added,
+moved or removed); setup +0.328 ns, hold +0.081 ns, 152.1 mW, the same
+drop. It ended ``SIGNOFF FAIL`` on mutants alone (25 of 30, the same five
+survivors), as its pending row had not been written before the run; the
+row is now in ``signoff/pending`` (commit d4af9f1), but no run of the
+respin has read it yet, and no whole run was repeated after that commit.
+
+The other steps of ``make signoff`` were run on route-11 one by one:
+``make scan-sim`` gave SCAN SHIFT PASS (19,775 scan flops on the eight
+chains, 256 or 257 bits compared on each core chain and 2,725 on the APB
+chain), ``make sim-xcheck`` passed, the routed check passed, and ``make
+clock-report`` read a port skew of 0.149 ns for ``clk`` and 0.048 ns for
+``apb_pclk`` at the slow corner (figures in ``doc/integration.rst``). The
+scan shift was not run on the respin's netlist.
+
+Neither revision is signed off. The base stands at ``SIGNOFF OPEN`` and
+the respin's last run read ``SIGNOFF FAIL``, both on one item alone: five
+drawn mutants that change no output but that the check cannot prove so on
+this design.

@@ -137,11 +137,67 @@ equal to that synthesis in function mode (EQUIVALENT, exit 0). The whole
 target took about three minutes.
 Sign-off's own equiv check agrees.
 
+Four-engine base: eco-2 and its sign-off (rsign-1)
+--------------------------------------------------
+
+``make respin`` on route-11 (four engines, RTL of e4285d1, respin script
+of commit b89f4e3) is run eco-2; its edits, spare counts and timing are in
+``closure.rst``. It was made again on the rebuilt route-11 in a later run
+with the same result: change 1 takes no spare, change 2 takes 14, 38 nets
+are routed again, no router marker or antenna, and 0 of 241 layers below
+Metal1 differ from the base GDS:
+
+.. code-block:: text
+
+   layer                        gds       base    changed     xor
+   Activ.drawing              1/0          966        966       0
+   GatPoly.drawing            5/0         1261       1261       0
+   Cont.drawing               6/0         6503       6503       0
+   pSD.drawing               14/0          431        431       0
+   DigiBnd.drawing           16/0          142        142       0
+   SRAM.drawing              25/0           12         12       0
+   NWell.drawing             31/0          231        231       0
+   Recog.diode               99/31           2          2       0
+   prBoundary.boundary      189/4           70         70       0
+   241 layers below Metal1 compared, 232 of them empty in both files, 0 differ
+
+The whole sign-off of the respin, ``signoff run
+signoff/peridot_mlse_respin.toml -j 6 --record`` (rsign-1, commit
+645595f, with the bench and its patch of commit da6d64e), ran every
+check, the respin bench's coverage and mutants included:
+
+========== ====== ==========================================================
+check      result figures
+========== ====== ==========================================================
+frozen     pass   placement, base layers, clock tree, pins, pin order,
+                  outline, TopMetal1 and TopVia1: 0 changes against route-11
+goals      pass   cells added, moved and removed 0; die 5.0076 mm2;
+                  320 cycles per symbol x 4 engines
+slack      pass   39 of 39; setup +0.328 ns, hold +0.081 ns
+electrical pass   19 of 19
+drc, lvs   pass   IHP deck without the extra rules; LVS 12 of 12
+equiv, rtl pass   netlist equal to the patched synthesis, and that to the
+                  patched RTL (scan_en, scan_mode at 0; 504 of 61,863
+                  compare points of the RTL check rest on 20,000 random
+                  cycles, not on a proof)
+gatesim    pass   24 of 24
+ir, power  pass   0.064% (0.765 mV); 152.1 mW
+coverage   pass   99.6% of lines, 99.3% of branches
+mutants    fail   25 of 30 (83%), control 17 of 20; the five survivors of
+                  the base's draw, argued in ``mutants.rst``
+========== ====== ==========================================================
+
+The verdict was ``SIGNOFF FAIL`` on mutants alone. The pending row for the
+respin's mutant item was written after the run (commit d4af9f1), with the
+same ``tool:`` reason as the base's, and no run has read it yet.
+
 Open
 ----
 
-The base rebuilt at four engines has not been tried, and the script's
-paths for a kept ``known_qualified`` net and a kept
-``recip_saturated_q`` register have not run on any base. DRC and LVS of
-the respin GDS, the power and drop checks and the gate-level simulation
-were not run.
+* Mutants: 25 of 30 for the respin's bench as for the base's; the five
+  survivors are in ``signoff/pending``, so the respin is not signed off.
+* The script's paths for a kept ``known_qualified`` net and a kept
+  ``recip_saturated_q`` register have not run on any base, since synthesis
+  removed both in every base so far.
+* The scan shift simulation was run on the base's routed netlist only.
+* ``signoff run --release`` has not been run on either configuration.

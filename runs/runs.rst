@@ -37,6 +37,12 @@ place-11 read-bus registers held     detailed place    +0.279 0      --     --  
 route-11 place-11 held, a875ea3      GDS               +0.233 0      +0.088 0        0   2.173
 sign-11  whole run on route-11       whole run         +0.329 0      +0.081 --       0   2.173
 eco-2    respin of route-11, b89f4e3 GDS               +0.232 0      +0.088 --       0   2.173
+route-11 rebuilt, flow of 98a5201    GDS               +0.233 0      +0.088 0        0   2.173
+mut-12   bench of 98a5201            mutants only      --     --     --     --       --  --
+mut-12p  mut-12 with patience 5      mutants only      --     --     --     --       --  --
+eco-2    again on rebuilt route-11   GDS               +0.232 0      +0.088 --       0   2.173
+sign-12  route-11, bench of da6d64e  whole run         +0.329 0      +0.081 --       0   2.173
+rsign-1  eco-2, bench of da6d64e     whole run         +0.328 0      +0.081 --       0   2.173
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

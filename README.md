@@ -10,51 +10,78 @@ burst capture (north) and the deinterleaver (south).
 
 ![Routed layout](doc/layout_routed_small.png)
 
-**Status: not signed off.** The RTL is frozen at commit e4285d1 (four
-engines). The layout figures come from run route-11, made with the flow of
-commit a875ea3, and the sign-off figures from the whole run sign-11 on it
-(`runs/closure.rst`), which ended `SIGNOFF FAIL` on three checks: a stale
-pending row (since removed), feed points of the old outline (written again
-in commit 02eeecc; the IR check alone, run ir-11, passes) and the mutant
-score. No whole run has been made since those two fixes.
+**Status: not signed off; release 1.0 is not made.** The RTL is frozen at
+commit e4285d1 (four engines). The layout figures come from run route-11
+(flow of commit 98a5201, the same result as with the flow of a875ea3), the
+respin from run eco-2 on it, and the sign-off figures from the whole runs
+sign-12 (base) and rsign-1 (respin), both made at commit 645595f with the
+bench of da6d64e (`runs/closure.rst`, `runs/respin.rst`). Every check
+passes on both revisions except the mutant score: the base reads
+`SIGNOFF OPEN` and the respin's run read `SIGNOFF FAIL`, each on that one
+item (see below).
 
 ## Targets and results
 
-| target | specification | measured | run |
+Both revisions share the outline, the placement and every mask below
+Metal1; where the respin's figure differs it is given after a slash.
+
+| target | specification | measured, base / respin | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 125 MHz | setup slack +0.329 ns, every mode and corner (39 of 39) | sign-11 `slack` |
-| hold, slow and fast | 0.05 ns uncertainty | hold slack +0.081 ns | sign-11 `slack` |
-| APB clock | 50 MHz, asynchronous | met; crossings 8 of 8 | sign-11 |
-| throughput | cycles per symbol x engines at most 1,280 | 320 x 4 = 1,280 | sign-11 `bench` |
+| core clock, slow corner, 5% OCV | 125 MHz | setup slack +0.329 / +0.328 ns, every mode and corner (39 of 39) | sign-12, rsign-1 `slack` |
+| hold, slow and fast | 0.05 ns uncertainty | hold slack +0.081 ns | sign-12, rsign-1 `slack` |
+| APB clock | 50 MHz, asynchronous | met; crossings 8 of 8 | sign-12, rsign-1 |
+| throughput | cycles per symbol x engines at most 1,280 | 320 x 4 = 1,280 | sign-12, rsign-1 `bench` |
 | engines | 4 to 8, by the sizing rule | 4 (8 kept as a working value, bench-e8 160 x 8) | `runs/synthesis.rst` |
 | cells | about 105,000 (planned size corrected to the measured 85,232) | 85,232 synthesized (buffers and ties aside) | synth-2 |
-| die area | at most 7 mm2, 4:1 | 4475.52 x 1118.88 um, 5.008 mm2 | floorplan check |
+| die area | at most 7 mm2, 4:1 | 4475.52 x 1118.88 um, 5.008 mm2 | sign-12 `goals`, floorplan check |
 | starting utilization | 60% | 59.86% | floorplan check |
-| static IR drop | 3% per rail | 0.064% (0.765 mV) | ir-11 (`--only ir`) |
+| static IR drop | 3% per rail | 0.064% (0.765 mV) VDD, 0.061% VSS | sign-12, rsign-1 `ir` |
 | spares | 2% of cell area, each kind within 150 um | 2.22%, worst 124.0 um on the routed DEF | routed check, route-11 |
-| router DRC, antennas | none | 0, 0 | route-11 |
-| DRC (IHP deck, without the extra rules) | no marker | pass | sign-11 `drc` |
-| LVS | clean | clean | sign-11 `lvs` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | sign-11 `electrical` |
-| power (workload) | -- | 152.1 mW | sign-11 `power` |
-| mutants | 85% of the drawn ones | 24 of 30 (80%), **open** | sign-11 `mutants` |
-| metal-only respin | at most 30 gates a change, masks below Metal1 kept | change 1: 0 spares, change 2: 14; XOR 0 of 241 layers differ | eco-2 |
+| router DRC, antennas | none | 0, 0 | route-11, eco-2 |
+| DRC (IHP deck, without the extra rules) | no marker | pass | sign-12, rsign-1 `drc` |
+| LVS | clean | clean | sign-12, rsign-1 `lvs` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | sign-12, rsign-1 `electrical` |
+| gate-level simulation | every run, netlist and synthesis | 24 of 24 | sign-12, rsign-1 `gatesim` |
+| power (workload, typical) | -- | 152.1 mW | sign-12, rsign-1 `power` |
+| coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | sign-12, rsign-1 `coverage` |
+| mutants | 85% of 30 drawn, 70% of 20 in control | 25 of 30 (83%), **open**; control 17 of 20 | sign-12, rsign-1 `mutants` |
+| scan | every flop on a chain | 19,775 flops on 8 chains, SCAN SHIFT PASS | route-11, `make scan-sim` |
+| metal-only respin | at most 30 gates a change, masks below Metal1 kept | change 1: 0 spares, change 2: 14; 0 of 241 layers differ; frozen 8 of 8; no cell added, moved or removed | eco-2, rsign-1 |
+
+## What is closed
+
+- Timing, electrical limits, DRC with the IHP deck, LVS, equivalence,
+  gate-level simulation, crossings, IR drop, power, coverage and the
+  locked goals pass in whole sign-off runs of both revisions (sign-12,
+  rsign-1).
+- The respin keeps placement, clock tree, pins, pin order, outline and
+  every layer below Metal1 (frozen check and the GDS XOR).
+- Hand-off views of both revisions (`make handoff`) and the integration
+  notes (`doc/integration.rst`) for the four-engine outline.
 
 ## What is open
 
-- Mutants: 6 of 30 drawn mutants survive the bench (80%, 85% needed); they
-  are listed in `signoff/pending`. No better test has been written yet.
-- No whole sign-off run has been made after the feed-point fix; SIGNOFF
-  PASS has not been reached.
-- The respin (eco-2) has been laid out, compared below Metal1 and proved
-  equal to the patched RTL (`make equiv-respin` at b89f4e3: both proofs
-  equivalent, with scan_en and scan_mode held at 0), but its own sign-off
-  (`signoff/peridot_mlse_respin.toml`) and its bench mutants have not been
-  run on the four-engine base.
-- Hand-off views (`make handoff`) and the integration notes have not been
-  regenerated for the four-engine outline; release 1.0 is not made.
+- **Mutants, both revisions:** 25 of 30 drawn mutants are caught (83%,
+  85% needed). A better test killed the sixth survivor of the earlier
+  draw (the `clamp_` cases). The five left change no output, as argued in
+  `runs/mutants.rst`, but the sign-off's equivalence proofs and its
+  analysis of idle memory pins do not finish on this design, also with
+  five times the time-out. They stay in `signoff/pending` as a `tool:`
+  row, and no own check stands in for them beyond the written arguments.
+  Because of this item neither revision is signed off, and
+  `signoff run --release` has not been run.
+- The respin's pending row was written after rsign-1, and no run has read
+  it yet; no clean-checkout `make signoff` of both revisions has been run.
 - DRC runs without the kit's extra rules, which had not finished after
   105 minutes on the eight-engine die.
+- The sign-off's RTL check is not a full proof: 490 of 61,949 compare
+  points rest on 20,000 random cycles (sign-12).
+
+## Release 1.0
+
+Not made. Release 1.0 needs `SIGNOFF PASS` for both revisions from one
+clean-checkout `make signoff` and a passing `signoff run --release` on
+each; the mutant item above stands in the way.
 
 ## Running it
 
@@ -70,8 +97,9 @@ generated file.
 | `make bench` | the twelve testbench runs in the simulator |
 | `make synth` | synthesis at full size |
 | `make place`, `make route` | the layout stages, each rerun only when its inputs change |
-| `make handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC |
-| `make signoff` | the whole sign-off run |
+| `make handoff` | for both revisions: GDS, LEF, Liberty for three corners, netlist, SPEF and SDC |
+| `make signoff` | the whole sign-off run of the base, its scan, clock and X checks, then the respin's |
+| `make respin` | the metal-only respin of the routed base, its GDS and the XOR below Metal1 |
 
 ## Documents
 
