@@ -7,6 +7,8 @@ SHELL := bash
 .SECONDEXPANSION:
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# cores for a whole sign-off run, fixed so that runs repeat
+SIGNOFF_JOBS ?= 6
 FLOW_DIR := build/flow
 FUNC_SDC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["flow"]["sdc"]))')
 
@@ -157,7 +159,7 @@ bench: sim-run
 .PHONY: signoff signoff-early
 # both revisions: the base, then the respin laid out on the base's routed database
 signoff: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(FLOW_DIR)
 	$(MAKE) --no-print-directory scan-sim clock-report sim-xcheck
 	python3 scripts/check_routed.py $(FLOW_DIR)/final.txt
 	$(MAKE) --no-print-directory respin-signoff
@@ -278,7 +280,7 @@ respin-layout: respin-rtl
 	$(MAKE) --no-print-directory respin-synth $(RESPIN_FLOW_DIR)/xor.txt
 
 respin-signoff: respin-layout
-	signoff run $(RESPIN_SIGNOFF)
+	signoff run $(RESPIN_SIGNOFF) -j $(SIGNOFF_JOBS)
 
 respin-handoff: respin-layout
 	$(call handoff_views,$(RESPIN_FLOW_DIR))
