@@ -3,7 +3,7 @@
 SYNTH ?= gatesyn
 PNR ?= laypnr
 EQUIV ?= eqcheck
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 TOP ?= peridot_mlse
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
