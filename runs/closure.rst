@@ -152,3 +152,15 @@ Neither revision is signed off. The base stands at ``SIGNOFF OPEN`` and
 the respin's last run read ``SIGNOFF FAIL``, both on one item alone: five
 drawn mutants that change no output but that the check cannot prove so on
 this design.
+
+Continuous integration (ci-12)
+------------------------------
+
+``.ci/run`` in a fresh clone of commit d4af9f1 with an empty ``HOME``
+(it installs its packages, then runs ``make ci`` at the default thread
+count of that commit, 4) ended ``9 passed, 0 failed`` in 15 minutes: the
+function checks (mutants read as open through their pending row), the
+bench at eight engines, the layout flow to GDS, the early sign-off, the
+floorplan and routed checks, the equivalence of the routed netlist, the
+scan shift and the model self-tests.
+
