@@ -164,3 +164,13 @@ bench at eight engines, the layout flow to GDS, the early sign-off, the
 floorplan and routed checks, the equivalence of the routed netlist, the
 scan shift and the model self-tests.
 
+Release bars on the base (rel-1)
+--------------------------------
+
+``signoff run signoff/peridot_mlse.toml -D layout=build/flow -j 6 --release``
+on route-11 at commit 7a9cb17 (about 50 minutes) ended ``SIGNOFF FAIL
+peridot_mlse (not signed off): 29 passed; failed: mutants``. At a release
+an open item fails, so the pending mutant row no longer holds it open;
+every other check, the lock included, passed under the release bars. The
+release bars were not run on the respin.
+

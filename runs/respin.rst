@@ -200,4 +200,5 @@ Open
   ``recip_saturated_q`` register have not run on any base, since synthesis
   removed both in every base so far.
 * The scan shift simulation was run on the base's routed netlist only.
-* ``signoff run --release`` has not been run on either configuration.
+* ``signoff run --release`` has not been run on the respin; on the base
+  (rel-1) it failed on the mutant item alone.

@@ -68,8 +68,8 @@ Metal1; where the respin's figure differs it is given after a slash.
   analysis of idle memory pins do not finish on this design, also with
   five times the time-out. They stay in `signoff/pending` as a `tool:`
   row, and no own check stands in for them beyond the written arguments.
-  Because of this item neither revision is signed off, and
-  `signoff run --release` has not been run.
+  Because of this item neither revision is signed off, and the release
+  bars fail on it (rel-1).
 - The respin's pending row was written after rsign-1, and no run has read
   it yet; no clean-checkout `make signoff` of both revisions has been run.
 - DRC runs without the kit's extra rules, which had not finished after
@@ -81,7 +81,9 @@ Metal1; where the respin's figure differs it is given after a slash.
 
 Not made. Release 1.0 needs `SIGNOFF PASS` for both revisions from one
 clean-checkout `make signoff` and a passing `signoff run --release` on
-each; the mutant item above stands in the way.
+each; the mutant item above stands in the way. The release bars on the
+base (run rel-1, commit 7a9cb17) failed on that item alone: 29 checks
+passed.
 
 ## Running it
 
