@@ -275,12 +275,18 @@ respin-function: respin-rtl
 
 # the respin's whole sign-off and hand-off views; respin-rtl rewrites only what changed, so the
 # respin's synthesis and layout are redone only after a change of the patches or of the base
-.PHONY: respin-signoff respin-handoff respin-layout
+.PHONY: respin-signoff respin-handoff respin-layout respin-scan-sim
 respin-layout: respin-rtl
 	$(MAKE) --no-print-directory respin-synth $(RESPIN_FLOW_DIR)/xor.txt
 
 respin-signoff: respin-layout
 	signoff run $(RESPIN_SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory respin-scan-sim
+
+# the respin's spare flops stay where the base's chains put them, so the base's chain list holds
+respin-scan-sim: respin-layout
+	python3 scripts/scan_shift_sim/run.py --netlist $(RESPIN_FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt \
+		--build $(RESPIN_FLOW_DIR)/scan_shift
 
 respin-handoff: respin-layout
 	$(call handoff_views,$(RESPIN_FLOW_DIR))

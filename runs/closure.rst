@@ -146,7 +146,8 @@ chains, 256 or 257 bits compared on each core chain and 2,725 on the APB
 chain), ``make sim-xcheck`` passed, the routed check passed, and ``make
 clock-report`` read a port skew of 0.149 ns for ``clk`` and 0.048 ns for
 ``apb_pclk`` at the slow corner (figures in ``doc/integration.rst``). The
-scan shift was not run on the respin's netlist.
+same scan shift on the respin's netlist (eco-2, now ``make
+respin-scan-sim``) also gave SCAN SHIFT PASS with the same bit counts.
 
 Neither revision is signed off. The base stands at ``SIGNOFF OPEN`` and
 the respin's last run read ``SIGNOFF FAIL``, both on one item alone: five

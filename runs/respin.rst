@@ -199,6 +199,5 @@ Open
 * The script's paths for a kept ``known_qualified`` net and a kept
   ``recip_saturated_q`` register have not run on any base, since synthesis
   removed both in every base so far.
-* The scan shift simulation was run on the base's routed netlist only.
 * ``signoff run --release`` has not been run on the respin; on the base
   (rel-1) it failed on the mutant item alone.
