@@ -100,7 +100,7 @@ generated file.
 | `make synth` | synthesis at full size |
 | `make place`, `make route` | the layout stages, each rerun only when its inputs change |
 | `make handoff` | for both revisions: GDS, LEF, Liberty for three corners, netlist, SPEF and SDC |
-| `make signoff` | the whole sign-off run of the base, its scan, clock and X checks, then the respin's |
+| `make signoff` | the whole sign-off run of the base with its scan, clock and X checks, then the respin's with its scan shift |
 | `make respin` | the metal-only respin of the routed base, its GDS and the XOR below Metal1 |
 
 ## Documents
