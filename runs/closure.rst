@@ -137,8 +137,8 @@ unchanged against route-11) and the respin's goals (7 of 7, no cell added,
 moved or removed); setup +0.328 ns, hold +0.081 ns, 152.1 mW, the same
 drop. It ended ``SIGNOFF FAIL`` on mutants alone (25 of 30, the same five
 survivors), as its pending row had not been written before the run; the
-row is now in ``signoff/pending`` (commit d4af9f1), but no run of the
-respin has read it yet, and no whole run was repeated after that commit.
+row is now in ``signoff/pending`` (commit d4af9f1); the clean-checkout
+run clean-1 below read it, and the respin then stood open.
 
 The other steps of ``make signoff`` were run on route-11 one by one:
 ``make scan-sim`` gave SCAN SHIFT PASS (19,775 scan flops on the eight
@@ -149,8 +149,7 @@ clock-report`` read a port skew of 0.149 ns for ``clk`` and 0.048 ns for
 same scan shift on the respin's netlist (eco-2, now ``make
 respin-scan-sim``) also gave SCAN SHIFT PASS with the same bit counts.
 
-Neither revision is signed off. The base stands at ``SIGNOFF OPEN`` and
-the respin's last run read ``SIGNOFF FAIL``, both on one item alone: five
+Neither revision is signed off: both are open on one item alone, five
 drawn mutants that change no output but that the check cannot prove so on
 this design.
 
@@ -174,4 +173,30 @@ peridot_mlse (not signed off): 29 passed; failed: mutants``. At a release
 an open item fails, so the pending mutant row no longer holds it open;
 every other check, the lock included, passed under the release bars. The
 release bars were not run on the respin.
+
+Clean-checkout make signoff (clean-1)
+-------------------------------------
+
+``make signoff`` in a fresh clone of commit 8e89602, with nothing built,
+ran synthesis, the layout to GDS, the base's whole sign-off, its scan
+shift, clock report and X check, the routed check, the patched copy and
+its synthesis, the respin and its XOR, and the respin's whole sign-off,
+in one command and 1 hour 48 minutes. Synthesis and layout at the default
+eight threads repeated synth-2 and route-11 exactly (the flow's timing
+summary equal line for line), and the figures of both sign-off runs equal
+those of sign-12 and rsign-1 (setup +0.329 and +0.328 ns, hold +0.081 ns,
+152.1 mW). The lock check had nothing to compare in that folder (N/A).
+
+.. code-block:: text
+
+   SIGNOFF OPEN peridot_mlse (not signed off): 28 passed; open: mutants;
+     not applicable: lock, frozen, rebuilt, levels, faults
+   SCAN SHIFT PASS
+   routed layout: pass
+   241 layers below Metal1 compared, 232 of them empty in both files, 0 differ
+   SIGNOFF OPEN peridot_mlse_respin (not signed off): 29 passed; open: mutants;
+     not applicable: lock, rebuilt, levels, faults
+
+Both revisions are open on the mutant item alone, and neither is signed
+off. The respin's scan shift joined ``make signoff`` after this run.
 

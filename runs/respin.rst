@@ -189,7 +189,9 @@ mutants    fail   25 of 30 (83%), control 17 of 20; the five survivors of
 
 The verdict was ``SIGNOFF FAIL`` on mutants alone. The pending row for the
 respin's mutant item was written after the run (commit d4af9f1), with the
-same ``tool:`` reason as the base's, and no run has read it yet.
+same ``tool:`` reason as the base's; the clean-checkout ``make signoff``
+(clean-1, ``closure.rst``) then read ``SIGNOFF OPEN peridot_mlse_respin``
+with 29 checks passed and the same figures.
 
 Open
 ----

@@ -15,10 +15,11 @@ commit e4285d1 (four engines). The layout figures come from run route-11
 (flow of commit 98a5201, the same result as with the flow of a875ea3), the
 respin from run eco-2 on it, and the sign-off figures from the whole runs
 sign-12 (base) and rsign-1 (respin), both made at commit 645595f with the
-bench of da6d64e (`runs/closure.rst`, `runs/respin.rst`). Every check
-passes on both revisions except the mutant score: the base reads
-`SIGNOFF OPEN` and the respin's run read `SIGNOFF FAIL`, each on that one
-item (see below).
+bench of da6d64e (`runs/closure.rst`, `runs/respin.rst`). A clean-checkout
+`make signoff` of commit 8e89602 (run clean-1) rebuilt everything and
+repeated those figures exactly. Every check passes on both revisions
+except the mutant score, so both read `SIGNOFF OPEN` on that one item (see
+below).
 
 ## Targets and results
 
@@ -58,6 +59,9 @@ Metal1; where the respin's figure differs it is given after a slash.
   every layer below Metal1 (frozen check and the GDS XOR).
 - Hand-off views of both revisions (`make handoff`) and the integration
   notes (`doc/integration.rst`) for the four-engine outline.
+- One command rebuilds and judges both revisions from committed files
+  (`make signoff`, clean-1), and CI passes in a fresh clone with an empty
+  `HOME` (ci-12: 9 passed, 0 failed).
 
 ## What is open
 
@@ -70,8 +74,6 @@ Metal1; where the respin's figure differs it is given after a slash.
   row, and no own check stands in for them beyond the written arguments.
   Because of this item neither revision is signed off, and the release
   bars fail on it (rel-1).
-- The respin's pending row was written after rsign-1, and no run has read
-  it yet; no clean-checkout `make signoff` of both revisions has been run.
 - DRC runs without the kit's extra rules, which had not finished after
   105 minutes on the eight-engine die.
 - The sign-off's RTL check is not a full proof: 490 of 61,949 compare
