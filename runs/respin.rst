@@ -201,5 +201,7 @@ Open
 * The script's paths for a kept ``known_qualified`` net and a kept
   ``recip_saturated_q`` register have not run on any base, since synthesis
   removed both in every base so far.
-* ``signoff run --release`` has not been run on the respin; on the base
-  (rel-1) it failed on the mutant item alone.
+* The release bars fail on the mutant item alone: ``signoff run
+  signoff/peridot_mlse_respin.toml -j 6 --release`` (rrel-1, commit
+  49b1114) ended ``SIGNOFF FAIL peridot_mlse_respin (not signed off): 30
+  passed; failed: mutants``, as rel-1 did on the base.

@@ -46,6 +46,7 @@ rsign-1  eco-2, bench of da6d64e     whole run         +0.328 0      +0.081 --  
 ci-12    fresh clone of d4af9f1      CI, 9 checks      --     --     --     --       --  --
 rel-1    route-11, at 7a9cb17        release bars      +0.329 0      +0.081 --       0   2.173
 clean-1  fresh clone of 8e89602      make signoff      +0.329 0      +0.081 0        0   2.173
+rrel-1   eco-2, at 49b1114           release bars      +0.328 0      +0.081 --       0   2.173
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -73,7 +73,7 @@ Metal1; where the respin's figure differs it is given after a slash.
   five times the time-out. They stay in `signoff/pending` as a `tool:`
   row, and no own check stands in for them beyond the written arguments.
   Because of this item neither revision is signed off, and the release
-  bars fail on it (rel-1).
+  bars fail on it (rel-1, rrel-1).
 - DRC runs without the kit's extra rules, which had not finished after
   105 minutes on the eight-engine die.
 - The sign-off's RTL check is not a full proof: 490 of 61,949 compare
@@ -84,8 +84,8 @@ Metal1; where the respin's figure differs it is given after a slash.
 Not made. Release 1.0 needs `SIGNOFF PASS` for both revisions from one
 clean-checkout `make signoff` and a passing `signoff run --release` on
 each; the mutant item above stands in the way. The release bars on the
-base (run rel-1, commit 7a9cb17) failed on that item alone: 29 checks
-passed.
+base (run rel-1, commit 7a9cb17) and on the respin (rrel-1, commit 49b1114)
+failed on that item alone, with 29 and 30 checks passed.
 
 ## Running it
 
