@@ -386,8 +386,8 @@ class BurstEqualizer:
             w = winners[j]
             x = regressor(j, self.histories[w], n)
             taps, matrix, detail = tracker_update(r, self.taps[w], self.matrices[w], x, self.shift)
-            self.saturated |= any(detail["clamps"])
             if any(detail["clamps"]):
+                self.saturated = True
                 self.clamped_states.add(j)
             self.recip_saturated |= detail["recip_saturated"]
             new_taps.append(taps)
