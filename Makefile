@@ -29,7 +29,7 @@ help:
 	@echo "make scan-sim    scan shift through every chain of the final netlist"
 	@echo "make bench       testbench in the simulator"
 	@echo "make ci          the checks that CI runs"
-	@echo "make signoff     the whole sign-off run"
+	@echo "make signoff     the whole sign-off runs of the base and then of the respin"
 	@echo "make respin      metal-only respin of the routed base, its GDS and the XOR below Metal1"
 	@echo "make respin-signoff  the respin's whole sign-off run (make signoff runs it after the base's)"
 	@echo "make handoff     hand-off views of both revisions"
