@@ -27,6 +27,7 @@ help:
 	@echo "make route-picture  the routed picture as doc/layout_routed.png"
 	@echo "make clock-report   skew and insertion delay at the port registers"
 	@echo "make scan-sim    scan shift through every chain of the final netlist"
+	@echo "make survivor-sim  the mutation check's survivors simulated against the RTL at every output"
 	@echo "make bench       testbench in the simulator"
 	@echo "make ci          the checks that CI runs"
 	@echo "make signoff     the whole sign-off runs of the base and then of the respin"
@@ -155,12 +156,30 @@ respin-xor: $(RESPIN_FLOW_DIR)/xor.txt
 .PHONY: bench
 bench: sim-run
 
+# The five drawn mutants that the sign-off's mutation check leaves as survivors, each built into a copy of
+# the RTL and compared with it at every output port over every bench run (a simulation, not a proof).
+# The control run takes a mutant that the bench catches, and passes only when the check fails on it.
+.PHONY: survivor-sim survivor-sim-control respin-survivor-sim
+survivor-sim:
+	python3 scripts/survivor_sim/run.py --out build/survivor_sim
+	$(MAKE) --no-print-directory survivor-sim-control
+
+survivor-sim-control:
+	@if python3 scripts/survivor_sim/run.py --mutants c03 --out build/survivor_sim_control > build/survivor_sim_control.log 2>&1; then \
+	  cat build/survivor_sim_control.log; echo "survivor-sim control: the check passed a mutant that changes STATUS"; exit 1; \
+	fi; \
+	grep -q "^SURVIVOR SIM FAIL" build/survivor_sim_control.log || { cat build/survivor_sim_control.log; exit 1; }; \
+	grep -m1 "DIFFER" build/survivor_sim_control.log; echo "survivor-sim control: the check fails on a caught mutant, as it must"
+
+respin-survivor-sim: respin-rtl
+	python3 scripts/survivor_sim/run.py --design $(RESPIN_DIR)/design.json --out $(RESPIN_DIR)/survivor_sim
+
 # sign-off
 .PHONY: signoff signoff-early
 # both revisions: the base, then the respin laid out on the base's routed database
 signoff: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(FLOW_DIR)
-	$(MAKE) --no-print-directory scan-sim clock-report sim-xcheck
+	$(MAKE) --no-print-directory scan-sim clock-report sim-xcheck survivor-sim
 	python3 scripts/check_routed.py $(FLOW_DIR)/final.txt
 	$(MAKE) --no-print-directory respin-signoff
 
@@ -168,7 +187,7 @@ signoff-early: $(FLOW_DIR)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
 
 # continuous integration: every check runs, and the count closes the output
-CI_CHECKS := design bench8 flow early floorplan-check routed-check equiv scan model
+CI_CHECKS := design bench8 survivors flow early floorplan-check routed-check equiv scan model
 CI_AFTER_FLOW := early floorplan-check routed-check equiv scan
 
 .PHONY: ci $(CI_CHECKS:%=ci-%)
@@ -189,6 +208,8 @@ ci-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-bench8: bench-e8
+
+ci-survivors: survivor-sim
 
 ci-flow: route
 
@@ -281,7 +302,7 @@ respin-layout: respin-rtl
 
 respin-signoff: respin-layout
 	signoff run $(RESPIN_SIGNOFF) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory respin-scan-sim
+	$(MAKE) --no-print-directory respin-scan-sim respin-survivor-sim
 
 # the respin's spare flops stay where the base's chains put them, so the base's chain list holds
 respin-scan-sim: respin-layout
