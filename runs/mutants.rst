@@ -124,3 +124,69 @@ RTL; none was proved by a tool.
   (12) of a slot and stops only at a slot's end, so in every slot in which
   it runs, ``pi_op_q`` is reset at cycle 55 and stepped through all 64
   cycles.
+
+Retry with the same sign-off version
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run mut-13 repeated the function-only run on the frozen RTL and the bench
+of commit 0620c6f with sign-off 1.6d, the version of mut-12 and sign-12
+(``--only lock,design,bench,coverage,mutants -j 4``, 497 s). It gave the
+same verdicts: 25 of 30 caught with 2 others proved equivalent, 17 of 20 in
+control logic, and the same five survivors, each still undecided.
+
+Differential simulation of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the check's proofs do not finish, an own check stands in for them,
+with less reach than a proof: ``scripts/survivor_sim/run.py``
+(``make survivor-sim``, and ``respin-survivor-sim`` for the respin). It
+writes each of the five mutants into a copy of the RTL as a small text
+edit that repeats the line of the check's ``mutants.csv``, acting in the
+named instance only (the edit prints the instance it acts in, and the
+script requires exactly one), builds the copy and the unmutated RTL under
+the sign-off bench in Verilator, the simulator that the check runs its
+mutants in, and plays every bench run of ``design.json`` on both. A
+wrapper logs every output port of the design at every change, and the two
+logs must agree in every run, whether the outputs are valid or not. It also
+logs one internal signal per mutant, its witness, so that the record shows
+whether a run exercised the mutant at all. A run from the check's own
+stimulus adds an 8 ns core reset 1 ns after the clock edge that sets the
+third, twentieth or sixtieth symbol record, the only place where the lost
+reset of ``symbol_valid_q`` can act; the bench's verdict of those runs is
+not judged, since the bench does not expect a reset inside a burst, but
+their output logs must still agree.
+
+The check was seen to fail on a bad input: with ``c03``, engine 2's
+``saturated_q`` stuck at 0 (a mutant that the bench catches), it reports
+``SURVIVOR SIM FAIL`` with ``apb_prdata 00001002 -> 00001000`` in the
+``sequence`` run, STATUS missing DATA_SATURATED. ``make survivor-sim``
+runs that control after the five and fails unless the check fails on it.
+
+Run surv-1 (``make survivor-sim`` at commit 50cd625, the frozen RTL and
+the sign-off bench, 8 min 37 s with the control): ``SURVIVOR SIM PASS``, no
+output port differs in any of the 12 bench runs or the 3 reset runs, for
+all five mutants; its control run surv-1c failed on ``c03`` as above. Run
+surv-1r (``make respin-survivor-sim`` at the same commit, 7 min 13 s)
+repeated it on the respin's patched RTL and bench
+(``build/respin/design.json``) with the same result. What each witness
+showed:
+
+================================ ======================================== =============================================
+mutant                           witness                                  exercised
+================================ ======================================== =============================================
+#2 ``symbol_valid_q`` no reset   ``u_acs.symbol_valid_q``                 only in the 3 reset runs; no bench run
+                                                                          asserts the core reset in the cycle after a
+                                                                          close, so the bench alone never exercises it
+#14 copy gate clock inverted     engine 0 ``g_pi_u[1]...g_word[0].word_q`` every run; the word changes 4 ns early
+#15 bank a ``A_MEN`` stuck at 1  ``g_survivor[0]...u_bank_a.read_data``   every bench run; the macro output moves in
+                                                                          idle cycles
+#21 ``PI_SECOND - 1`` bit 3      engine 1 ``pi_op_q``                     the mutated compare differs in 342 to 1,687
+                                                                          cycles a run, yet ``pi_op_q``, the only
+                                                                          register it feeds, never differs
+#24 ``path_metric_q[320]``       ``u_acs.path_metric_q``                  every run, from the first cycle
+================================ ======================================== =============================================
+
+This is a simulation over the bench's stimulus and three reset placements,
+not a proof: it shows that no output moves in these runs, and that the
+arguments above hold in them. It does not replace the check's proofs, the
+mutant item stays open, and the sign-off's score stays 25 of 30.

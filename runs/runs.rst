@@ -47,6 +47,10 @@ ci-12    fresh clone of d4af9f1      CI, 9 checks      --     --     --     --  
 rel-1    route-11, at 7a9cb17        release bars      +0.329 0      +0.081 --       0   2.173
 clean-1  fresh clone of 8e89602      make signoff      +0.329 0      +0.081 0        0   2.173
 rrel-1   eco-2, at 49b1114           release bars      +0.328 0      +0.081 --       0   2.173
+mut-13   bench of 0620c6f, 1.6d      mutants only      --     --     --     --       --  --
+surv-1   survivor check, 50cd625     5 mutants, sim    --     --     --     --       --  --
+surv-1c  its control on c03          1 mutant, sim     --     --     --     --       --  --
+surv-1r  respin RTL, 50cd625         5 mutants, sim    --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
