@@ -45,7 +45,7 @@ Metal1; where the respin's figure differs it is given after a slash.
 | gate-level simulation | every run, netlist and synthesis | 24 of 24 | sign-12, rsign-1 `gatesim` |
 | power (workload, typical) | -- | 152.1 mW | sign-12, rsign-1 `power` |
 | coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | sign-12, rsign-1 `coverage` |
-| mutants | 85% of 30 drawn, 70% of 20 in control | 25 of 30 (83%), **open**; control 17 of 20 | sign-12, rsign-1 `mutants` |
+| mutants | 85% of 30 drawn, 70% of 20 in control | 25 of 30 (83%), **open**; control 17 of 20; the five survivors change no output port in simulation (not a proof) | sign-12, rsign-1 `mutants`, mut-13; surv-1, surv-1r |
 | scan | every flop on a chain | 19,775 flops on 8 chains, SCAN SHIFT PASS | route-11, `make scan-sim` |
 | metal-only respin | at most 30 gates a change, masks below Metal1 kept | change 1: 0 spares, change 2: 14; 0 of 241 layers differ; frozen 8 of 8; no cell added, moved or removed | eco-2, rsign-1 |
 
@@ -70,8 +70,18 @@ Metal1; where the respin's figure differs it is given after a slash.
   draw (the `clamp_` cases). The five left change no output, as argued in
   `runs/mutants.rst`, but the sign-off's equivalence proofs and its
   analysis of idle memory pins do not finish on this design, also with
-  five times the time-out. They stay in `signoff/pending` as a `tool:`
-  row, and no own check stands in for them beyond the written arguments.
+  five times the time-out, and a retry with the same sign-off version
+  (mut-13) drew and left the same five. They stay in `signoff/pending` as
+  a `tool:` row. The smallest own check that stands in is a differential
+  simulation (`make survivor-sim`, `make respin-survivor-sim`): each
+  survivor is written into a copy of the RTL and played against the
+  unmutated RTL through the 12 bench runs and three runs with a core reset
+  inside a burst, comparing every output port at every change. Runs surv-1
+  and surv-1r (commit 50cd625) found no output that differs on either
+  revision, and the check fails on a mutant that the bench catches
+  (surv-1c). It is a simulation over that stimulus, not a proof, so the
+  item stays open; the survivor `symbol_valid_q` without reset is
+  exercised only by the check's own reset runs, never by the bench.
   Because of this item neither revision is signed off, and the release
   bars fail on it (rel-1, rrel-1).
 - DRC runs without the kit's extra rules, which had not finished after
@@ -97,12 +107,13 @@ generated file.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, model self-tests, synthesis, the layout flow through detailed routing, early sign-off, equivalence and the floorplan check |
+| `make ci` | the test command: bench, the survivor check, model self-tests, synthesis, the layout flow through detailed routing, early sign-off, equivalence and the floorplan check |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make synth` | synthesis at full size |
 | `make place`, `make route` | the layout stages, each rerun only when its inputs change |
 | `make handoff` | for both revisions: GDS, LEF, Liberty for three corners, netlist, SPEF and SDC |
-| `make signoff` | the whole sign-off run of the base with its scan, clock and X checks, then the respin's with its scan shift |
+| `make signoff` | the whole sign-off run of the base with its scan, clock, X and survivor checks, then the respin's with its scan shift and survivor check |
+| `make survivor-sim` | the five surviving mutants against the unmutated RTL at every output port, then the control that must fail |
 | `make respin` | the metal-only respin of the routed base, its GDS and the XOR below Metal1 |
 
 ## Documents
