@@ -102,7 +102,8 @@ failed on that item alone, with 29 and 30 checks passed.
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in `tools/`
 (see `tools/README.rst`), OpenROAD, KLayout, Verilator, Python 3 with
-pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
+pytest, the IHP SG13G2 PDK in `$PDK_ROOT`, and the OpenROAD flow's
+IHP SG13G2 platform under `$FLOW_HOME/platforms`. `build/` holds every
 generated file.
 
 | command | what it does |
