@@ -200,3 +200,57 @@ those of sign-12 and rsign-1 (setup +0.329 and +0.328 ns, hold +0.081 ns,
 Both revisions are open on the mutant item alone, and neither is signed
 off. The respin's scan shift joined ``make signoff`` after this run.
 
+
+Continuous integration (ci-13)
+------------------------------
+
+``.ci/run`` in a fresh clone of commit a30b999, started with an empty
+environment apart from ``PATH``, an empty ``HOME``, ``PDK_ROOT`` and
+``FLOW_HOME``, ended ``10 passed, 0 failed`` in 37 minutes 42 seconds: the
+function checks (mutants open through their pending row), the bench at
+eight engines, the survivor check (new in this run), the layout flow to
+GDS, the early sign-off, the floorplan and routed checks, the equivalence
+of the routed netlist, the scan shift and the model self-tests. It ran
+beside the whole sign-off runs of clean-2 on the same 15 cores, so this is
+not CI's time alone; CI aims at 30 minutes, and this run is over that
+aim. A first try from commit 2e0aca9 with the same empty
+environment failed at the floorplan, since the layout's settings read
+``FLOW_HOME``; ``.ci/run`` now stops at once with that reason when the kit
+or the flow's platform is missing (seen to fail without either variable),
+and the README names ``FLOW_HOME``.
+
+Clean-checkout make signoff (clean-2)
+-------------------------------------
+
+``make signoff`` in a fresh clone of commit 50cd625 (the survivor check
+added to the base's and the respin's steps), with nothing built, placed
+beside the project's own checkout so that the lock check had the locked
+limits to compare, ran in one command and 3 hours 41 minutes, beside CI
+run ci-13 and the extra-rule DRC run drc-x1 on the same cores. Synthesis
+gave the same 87,486 cells (85,232 buffers and ties aside), the layout the
+same flow summary as route-11 (setup +0.233 ns, hold +0.088 ns, 116,183
+cells, no router marker or antenna violation), the respin
+again took 0 and 14 spare cells, and the figures of both whole runs equal
+those of sign-12 and rsign-1: setup +0.329 and +0.328 ns, hold
++0.081 ns, 152.1 mW, IR drop 0.765 mV, coverage 99.6% of lines and 99.3%
+of branches, mutants 25 of 30 and 17 of 20 in control logic. The lock
+check passed on both revisions, which it could not judge in clean-1, so
+each revision passed one check more.
+
+.. code-block:: text
+
+   SIGNOFF OPEN peridot_mlse (not signed off): 29 passed; open: mutants;
+     not applicable: frozen, rebuilt, levels, faults
+   SCAN SHIFT PASS
+   SURVIVOR SIM PASS: 5 mutants, 12 bench runs and 3 of the check's own each,
+     no output port differs from the unmutated RTL
+   routed layout: pass
+   241 layers below Metal1 compared, 232 of them empty in both files, 0 differ
+   SIGNOFF OPEN peridot_mlse_respin (not signed off): 30 passed; open: mutants;
+     not applicable: rebuilt, levels, faults
+   SCAN SHIFT PASS
+   SURVIVOR SIM PASS: 5 mutants, 12 bench runs and 3 of the check's own each,
+     no output port differs from the unmutated RTL
+
+Both revisions are again open on the mutant item alone, and neither is
+signed off.

@@ -51,6 +51,8 @@ mut-13   bench of 0620c6f, 1.6d      mutants only      --     --     --     --  
 surv-1   survivor check, 50cd625     5 mutants, sim    --     --     --     --       --  --
 surv-1c  its control on c03          1 mutant, sim     --     --     --     --       --  --
 surv-1r  respin RTL, 50cd625         5 mutants, sim    --     --     --     --       --  --
+clean-2  fresh clone of 50cd625      make signoff      +0.329 0      +0.081 0        0   2.173
+ci-13    fresh clone of a30b999      CI, 10 checks     --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -17,7 +17,9 @@ respin from run eco-2 on it, and the sign-off figures from the whole runs
 sign-12 (base) and rsign-1 (respin), both made at commit 645595f with the
 bench of da6d64e (`runs/closure.rst`, `runs/respin.rst`). A clean-checkout
 `make signoff` of commit 8e89602 (run clean-1) rebuilt everything and
-repeated those figures exactly. Every check passes on both revisions
+repeated those figures exactly, and so did run clean-2 of commit 50cd625,
+placed where the lock check could compare the locked limits (29 and 30
+checks passed). Every check passes on both revisions
 except the mutant score, so both read `SIGNOFF OPEN` on that one item (see
 below).
 
@@ -60,8 +62,8 @@ Metal1; where the respin's figure differs it is given after a slash.
 - Hand-off views of both revisions (`make handoff`) and the integration
   notes (`doc/integration.rst`) for the four-engine outline.
 - One command rebuilds and judges both revisions from committed files
-  (`make signoff`, clean-1), and CI passes in a fresh clone with an empty
-  `HOME` (ci-12: 9 passed, 0 failed).
+  (`make signoff`, clean-1 and clean-2), and CI passes in a fresh clone
+  with an empty `HOME` (ci-13, commit a30b999: 10 passed, 0 failed).
 
 ## What is open
 
