@@ -186,14 +186,32 @@ signoff: $(FLOW_DIR)/final.gds
 signoff-early: $(FLOW_DIR)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
 
-# continuous integration: every check runs, and the count closes the output
-CI_CHECKS := design bench8 survivors flow early floorplan-check routed-check equiv scan model
+# continuous integration: two lanes side by side, the function checks and the layout flow with the checks
+# that read its result; every check runs, and the count of both lanes closes the output
+CI_FUNCTION := design bench8 survivors model
+CI_LAYOUT := flow early floorplan-check routed-check equiv scan
 CI_AFTER_FLOW := early floorplan-check routed-check equiv scan
+CI_CHECKS := $(CI_FUNCTION) $(CI_LAYOUT)
 
-.PHONY: ci $(CI_CHECKS:%=ci-%)
+.PHONY: ci ci-lane $(CI_CHECKS:%=ci-%)
 ci:
+	@mkdir -p build; rm -f build/ci_function.count build/ci_layout.count; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FUNCTION)" CI_COUNT=build/ci_function.count > build/ci_function.log 2>&1 & \
+	function_lane=$$!; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LAYOUT)" CI_COUNT=build/ci_layout.count; \
+	wait $$function_lane; \
+	echo "=== function lane (run beside the layout lane), its output:"; cat build/ci_function.log; \
+	passed=0; failed=0; \
+	for lane in function layout; do \
+	  if [ -f build/ci_$$lane.count ]; then read p f < build/ci_$$lane.count; passed=$$((passed + p)); failed=$$((failed + f)); \
+	  else echo "=== $$lane lane FAILED: it wrote no count"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lane:
 	@passed=0; failed=0; flow=ok; \
-	for check in $(CI_CHECKS); do \
+	for check in $(CI_LANE); do \
 	  echo "=== $$check"; \
 	  if [ $$flow != ok ] && [[ " $(CI_AFTER_FLOW) " == *" $$check "* ]]; then \
 	    failed=$$((failed + 1)); echo "=== $$check FAILED: not run, the layout flow failed"; continue; \
@@ -201,8 +219,8 @@ ci:
 	  if $(MAKE) --no-print-directory ci-$$check; then passed=$$((passed + 1)); echo "=== $$check passed"; \
 	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; [ $$check != flow ] || flow=failed; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed $$failed" > $(CI_COUNT); \
+	echo "=== lane: $$passed passed, $$failed failed"
 
 ci-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function

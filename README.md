@@ -110,7 +110,7 @@ generated file.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, the survivor check, model self-tests, synthesis, the layout flow through detailed routing, early sign-off, equivalence and the floorplan check |
+| `make ci` | the test command, in two lanes side by side: bench, the survivor check and model self-tests; synthesis, the layout flow through detailed routing, early sign-off, equivalence, scan shift and the floorplan and routed checks |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make synth` | synthesis at full size |
 | `make place`, `make route` | the layout stages, each rerun only when its inputs change |
