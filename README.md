@@ -12,16 +12,15 @@ burst capture (north) and the deinterleaver (south).
 
 **Status: not signed off; release 1.0 is not made.** The RTL is frozen at
 commit e4285d1 (four engines). The layout figures come from run route-11
-(flow of commit 98a5201, the same result as with the flow of a875ea3), the
-respin from run eco-2 on it, and the sign-off figures from the whole runs
-sign-12 (base) and rsign-1 (respin), both made at commit 645595f with the
-bench of da6d64e (`runs/closure.rst`, `runs/respin.rst`). A clean-checkout
-`make signoff` of commit 8e89602 (run clean-1) rebuilt everything and
-repeated those figures exactly, and so did run clean-2 of commit 50cd625,
-placed where the lock check could compare the locked limits (29 and 30
-checks passed). Every check passes on both revisions
-except the mutant score, so both read `SIGNOFF OPEN` on that one item (see
-below).
+(flow of commit 98a5201, the same result as with the flow of a875ea3) and
+the respin from run eco-2 on it. The sign-off figures come from run
+clean-2, a clean-checkout `make signoff` of commit 50cd625 that rebuilt
+synthesis, layout and respin and ran both revisions' whole sign-off with
+the lock compared (29 and 30 checks passed); it repeated exactly the
+figures of the whole runs sign-12 and rsign-1 (commit 645595f, bench of
+da6d64e) and of clean-1 (commit 8e89602) (`runs/closure.rst`,
+`runs/respin.rst`). Every check passes on both revisions except the
+mutant score, so both read `SIGNOFF OPEN` on that one item (see below).
 
 ## Targets and results
 
@@ -30,33 +29,33 @@ Metal1; where the respin's figure differs it is given after a slash.
 
 | target | specification | measured, base / respin | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 125 MHz | setup slack +0.329 / +0.328 ns, every mode and corner (39 of 39) | sign-12, rsign-1 `slack` |
-| hold, slow and fast | 0.05 ns uncertainty | hold slack +0.081 ns | sign-12, rsign-1 `slack` |
-| APB clock | 50 MHz, asynchronous | met; crossings 8 of 8 | sign-12, rsign-1 |
-| throughput | cycles per symbol x engines at most 1,280 | 320 x 4 = 1,280 | sign-12, rsign-1 `bench` |
+| core clock, slow corner, 5% OCV | 125 MHz | setup slack +0.329 / +0.328 ns, every mode and corner (39 of 39) | clean-2 `slack` |
+| hold, slow and fast | 0.05 ns uncertainty | hold slack +0.081 ns | clean-2 `slack` |
+| APB clock | 50 MHz, asynchronous | met; crossings 8 of 8 | clean-2 |
+| throughput | cycles per symbol x engines at most 1,280 | 320 x 4 = 1,280 | clean-2 `bench` |
 | engines | 4 to 8, by the sizing rule | 4 (8 kept as a working value, bench-e8 160 x 8) | `runs/synthesis.rst` |
 | cells | about 105,000 (planned size corrected to the measured 85,232) | 85,232 synthesized (buffers and ties aside) | synth-2 |
-| die area | at most 7 mm2, 4:1 | 4475.52 x 1118.88 um, 5.008 mm2 | sign-12 `goals`, floorplan check |
+| die area | at most 7 mm2, 4:1 | 4475.52 x 1118.88 um, 5.008 mm2 | clean-2 `goals`, floorplan check |
 | starting utilization | 60% | 59.86% | floorplan check |
-| static IR drop | 3% per rail | 0.064% (0.765 mV) VDD, 0.061% VSS | sign-12, rsign-1 `ir` |
+| static IR drop | 3% per rail | 0.064% (0.765 mV) VDD, 0.061% VSS | clean-2 `ir` |
 | spares | 2% of cell area, each kind within 150 um | 2.22%, worst 124.0 um on the routed DEF | routed check, route-11 |
 | router DRC, antennas | none | 0, 0 | route-11, eco-2 |
-| DRC (IHP deck, without the extra rules) | no marker | pass | sign-12, rsign-1 `drc` |
-| LVS | clean | clean | sign-12, rsign-1 `lvs` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | sign-12, rsign-1 `electrical` |
-| gate-level simulation | every run, netlist and synthesis | 24 of 24 | sign-12, rsign-1 `gatesim` |
-| power (workload, typical) | -- | 152.1 mW | sign-12, rsign-1 `power` |
-| coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | sign-12, rsign-1 `coverage` |
-| mutants | 85% of 30 drawn, 70% of 20 in control | 25 of 30 (83%), **open**; control 17 of 20; the five survivors change no output port in simulation (not a proof) | sign-12, rsign-1 `mutants`, mut-13; surv-1, surv-1r |
+| DRC (IHP deck, without the extra rules) | no marker | pass | clean-2 `drc` |
+| LVS | clean | clean | clean-2 `lvs` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | clean-2 `electrical` |
+| gate-level simulation | every run, netlist and synthesis | 24 of 24 | clean-2 `gatesim` |
+| power (workload, typical) | -- | 152.1 mW | clean-2 `power` |
+| coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | clean-2 `coverage` |
+| mutants | 85% of 30 drawn, 70% of 20 in control | 25 of 30 (83%), **open**; control 17 of 20; the five survivors change no output port in simulation (not a proof) | clean-2 `mutants`, mut-13; surv-1, surv-1r |
 | scan | every flop on a chain | 19,775 flops on 8 chains, SCAN SHIFT PASS | route-11, `make scan-sim` |
-| metal-only respin | at most 30 gates a change, masks below Metal1 kept | change 1: 0 spares, change 2: 14; 0 of 241 layers differ; frozen 8 of 8; no cell added, moved or removed | eco-2, rsign-1 |
+| metal-only respin | at most 30 gates a change, masks below Metal1 kept | change 1: 0 spares, change 2: 14; 0 of 241 layers differ; frozen 8 of 8; no cell added, moved or removed | eco-2, clean-2 |
 
 ## What is closed
 
 - Timing, electrical limits, DRC with the IHP deck, LVS, equivalence,
   gate-level simulation, crossings, IR drop, power, coverage and the
-  locked goals pass in whole sign-off runs of both revisions (sign-12,
-  rsign-1).
+  locked goals pass in whole sign-off runs of both revisions (clean-2,
+  as in sign-12 and rsign-1).
 - The respin keeps placement, clock tree, pins, pin order, outline and
   every layer below Metal1 (frozen check and the GDS XOR).
 - Hand-off views of both revisions (`make handoff`) and the integration
@@ -89,7 +88,10 @@ Metal1; where the respin's figure differs it is given after a slash.
 - DRC runs without the kit's extra rules, which had not finished after
   105 minutes on the eight-engine die.
 - The sign-off's RTL check is not a full proof: 490 of 61,949 compare
-  points rest on 20,000 random cycles (sign-12).
+  points of the base and 504 of 61,863 of the respin rest on 20,000
+  random cycles (clean-2); the equivalence tool's proof of the base's
+  routed netlist against the RTL (`make equiv-layout`, passed in CI runs
+  ci-13 and ci-14) stands beside it for the base.
 
 ## Release 1.0
 
