@@ -254,3 +254,19 @@ each revision passed one check more.
 
 Both revisions are again open on the mutant item alone, and neither is
 signed off.
+
+CI in two lanes (ci-14, ci-15)
+------------------------------
+
+Run ci-14, ``.ci/run`` in a fresh clone of commit 592c6c6 with the same
+empty environment, with only the extra-rule DRC run drc-x1 (one core)
+beside it, ended ``10 passed, 0 failed`` in 42 minutes 12 seconds: the
+checks run one after another, and the survivor check added about nine
+minutes. Commit b9fb037 runs them in two lanes side by side, the function
+checks (sign-off's function checks, the bench at eight engines, the
+survivor check, the model self-tests) beside the layout flow and the checks
+that read its result; the count of both lanes closes the output, and a lane
+that writes no count fails. The lane logic was seen to fail on a bad input
+(a layout lane whose only check had no layout to read: ``1 passed, 1
+failed``, exit 2). Run ci-15, a fresh clone of b9fb037 beside drc-x1 alone,
+ended ``10 passed, 0 failed`` in 21 minutes 42 seconds.

@@ -53,6 +53,8 @@ surv-1c  its control on c03          1 mutant, sim     --     --     --     --  
 surv-1r  respin RTL, 50cd625         5 mutants, sim    --     --     --     --       --  --
 clean-2  fresh clone of 50cd625      make signoff      +0.329 0      +0.081 0        0   2.173
 ci-13    fresh clone of a30b999      CI, 10 checks     --     --     --     --       --  --
+ci-14    fresh clone of 592c6c6      CI, 10, serial    --     --     --     --       --  --
+ci-15    fresh clone of b9fb037      CI, 10, 2 lanes   --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -62,7 +62,8 @@ Metal1; where the respin's figure differs it is given after a slash.
   notes (`doc/integration.rst`) for the four-engine outline.
 - One command rebuilds and judges both revisions from committed files
   (`make signoff`, clean-1 and clean-2), and CI passes in a fresh clone
-  with an empty `HOME` (ci-13, commit a30b999: 10 passed, 0 failed).
+  with an empty `HOME` (ci-15, commit b9fb037: 10 passed, 0 failed in
+  22 minutes).
 
 ## What is open
 
