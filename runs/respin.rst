@@ -205,3 +205,17 @@ Open
   signoff/peridot_mlse_respin.toml -j 6 --release`` (rrel-1, commit
   49b1114) ended ``SIGNOFF FAIL peridot_mlse_respin (not signed off): 30
   passed; failed: mutants``, as rel-1 did on the base.
+
+Respin equivalence on clean-2 (eqr-1)
+-------------------------------------
+
+``make equiv-respin`` on the build of clean-2 (commit 50cd625: the patched
+RTL, its synthesis and the respin netlist of that run) took 3 minutes 36
+seconds. The synthesis of the patched RTL was proved equal to that RTL,
+and the respin's routed netlist equal to that synthesis in function mode
+(scan inputs held, scan outputs off both sides):
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0) ... assuming the run starts from a reset ...
+   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at ...

@@ -55,6 +55,7 @@ clean-2  fresh clone of 50cd625      make signoff      +0.329 0      +0.081 0   
 ci-13    fresh clone of a30b999      CI, 10 checks     --     --     --     --       --  --
 ci-14    fresh clone of 592c6c6      CI, 10, serial    --     --     --     --       --  --
 ci-15    fresh clone of b9fb037      CI, 10, 2 lanes   --     --     --     --       --  --
+eqr-1    respin of clean-2, 50cd625  equivalence       --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -90,9 +90,11 @@ Metal1; where the respin's figure differs it is given after a slash.
   105 minutes on the eight-engine die.
 - The sign-off's RTL check is not a full proof: 490 of 61,949 compare
   points of the base and 504 of 61,863 of the respin rest on 20,000
-  random cycles (clean-2); the equivalence tool's proof of the base's
-  routed netlist against the RTL (`make equiv-layout`, passed in CI runs
-  ci-13 and ci-14) stands beside it for the base.
+  random cycles (clean-2); the equivalence tool's proofs stand beside
+  it: the base's routed netlist against the RTL (`make equiv-layout`,
+  passed in CI runs ci-13 to ci-15) and the respin's routed netlist
+  against the patched RTL through its synthesis (`make equiv-respin`,
+  run eqr-1 on clean-2's build).
 
 ## Release 1.0
 
