@@ -56,6 +56,7 @@ ci-13    fresh clone of a30b999      CI, 10 checks     --     --     --     --  
 ci-14    fresh clone of 592c6c6      CI, 10, serial    --     --     --     --       --  --
 ci-15    fresh clone of b9fb037      CI, 10, 2 lanes   --     --     --     --       --  --
 eqr-1    respin of clean-2, 50cd625  equivalence       --     --     --     --       --  --
+drc-x1   clean-2's GDS, extra rules  stopped, 2 h 11   --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -87,7 +87,8 @@ Metal1; where the respin's figure differs it is given after a slash.
   Because of this item neither revision is signed off, and the release
   bars fail on it (rel-1, rrel-1).
 - DRC runs without the kit's extra rules, which had not finished after
-  105 minutes on the eight-engine die.
+  105 minutes on the eight-engine die, nor after 2 hours 11 minutes on one
+  core on the four-engine die (drc-x1, stopped without a verdict).
 - The sign-off's RTL check is not a full proof: 490 of 61,949 compare
   points of the base and 504 of 61,863 of the respin rest on 20,000
   random cycles (clean-2); the equivalence tool's proofs stand beside
