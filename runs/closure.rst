@@ -278,7 +278,8 @@ The kit's extra DRC rules were tried once on the four-engine die:
 ``signoff run --only drc -j 2`` with a scratch copy of the sign-off
 configuration that sets ``[decks] extra_rules = true`` (not committed), on
 the GDS of clean-2's base layout. The front-end, back-end and well decks
-ended within 22 minutes with no marker, as in every whole run. The extra
+ended within 64 minutes of the start with no marker, as in every whole
+run. The extra
 deck ran on one core for 2 hours 11 minutes without finishing and was
 stopped, so it gave no verdict; what it wrote when stopped is not a
 result. DRC with the extra rules stays open; a release of this size leaves
