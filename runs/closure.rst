@@ -268,6 +268,8 @@ survivor check, the model self-tests) beside the layout flow and the checks
 that read its result; the count of both lanes closes the output, and a lane
 that writes no count fails. The lane logic was seen to fail on a bad input
 (a layout lane whose only check had no layout to read: ``1 passed, 1
+failed``, exit 2), and on a function lane whose count could not be
+written (``function lane FAILED: it wrote no count``, ``1 passed, 1
 failed``, exit 2). Run ci-15, a fresh clone of b9fb037 beside drc-x1 alone,
 ended ``10 passed, 0 failed`` in 21 minutes 42 seconds.
 
