@@ -87,6 +87,12 @@ load_ff = 20.0
 figure = "die_area_um2"
 max = 7000000
 
+# the outline fixed at rtl freeze: 4475.52 x 1118.88 um, 4:1 at 60% starting utilization
+[[goal]]
+figure = "frozen_outline_um2"
+value = "die_area_um2"
+max = 5007600
+
 [[goal]]
 figure = "symbol_cycles_times_engines"
 value = "bench_cycles_per_symbol * bench_engines"
