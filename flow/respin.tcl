@@ -422,42 +422,38 @@ set gates(2) {}
 # change 1: the known-symbol flag holds at every symbol
 set change 1
 set known_net [pin_net [require_register $known_register] Q]
-set qualified [$block findNet $qualified_net]
-if {$qualified ne "NULL"} {
-  set moved [loads $qualified]
-  foreach iterm $moved {
-    rewire $iterm $known_net
-  }
-  puts "respin: change 1 moves [llength $moved] loads of $qualified_net to $known_register"
-} else {
-  # synthesis dropped the named net. Its unit reads the preamble flag only in known & in_preamble, so
-  # each such read takes the known flag instead, which leaves known & known.
-  set unit [lindex [split $qualified_net .] 0]
-  set moved 0
-  set stack [list [pin_net [require_register $preamble_register] Q]]
-  while {[llength $stack]} {
-    set stack [lassign $stack net]
-    foreach iterm [loads $net] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] in {SCD SCE}} {
-        continue
-      }
-      set buffered [repeater_output $inst A]
-      if {$buffered ne ""} {
-        lappend stack [$buffered getNet]
-        continue
-      }
-      if {[string match $unit.* [$inst getName]]} {
-        rewire $iterm $known_net
-        incr moved
-      }
+# Synthesis drops the named net in every base built so far. A base that kept it would need its loads
+# moved instead, a path that has never run, so the script stops there rather than ship it untried.
+if {[$block findNet $qualified_net] ne "NULL"} {
+  error "respin: the base holds net $qualified_net; no base built so far has it, and this script has no tried path for it"
+}
+# Its unit reads the preamble flag only in known & in_preamble, so each such read takes the known
+# flag instead, which leaves known & known.
+set unit [lindex [split $qualified_net .] 0]
+set moved 0
+set stack [list [pin_net [require_register $preamble_register] Q]]
+while {[llength $stack]} {
+  set stack [lassign $stack net]
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+      continue
+    }
+    set buffered [repeater_output $inst A]
+    if {$buffered ne ""} {
+      lappend stack [$buffered getNet]
+      continue
+    }
+    if {[string match $unit.* [$inst getName]]} {
+      rewire $iterm $known_net
+      incr moved
     }
   }
-  if {$moved == 0} {
-    error "respin: neither $qualified_net nor a read of $preamble_register in $unit"
-  }
-  puts "respin: change 1 moves $moved reads of $preamble_register in $unit to $known_register"
 }
+if {$moved == 0} {
+  error "respin: neither $qualified_net nor a read of $preamble_register in $unit"
+}
+puts "respin: change 1 moves $moved reads of $preamble_register in $unit to $known_register"
 
 # change 2: sticky reciprocal saturation in STATUS bit 2
 set change 2
@@ -469,74 +465,74 @@ if {![dict exists [fanin $hold_net] [$old_sticky_q getName]]} {
   error "respin: the base has no hold and clear logic for $sticky_register"
 }
 
-set saturation_flop [register $saturation_register]
-if {$saturation_flop ne ""} {
-  set saturation_net [pin_net $saturation_flop Q]
-  set saturation_point [location $saturation_flop]
-} else {
-  # synthesis removed the unread flag register, but its term still drives every quotient register. It is
-  # the one net in the fan-in of all of them that depends on the whole last divisor and nothing else.
-  set cones [lmap name [dict keys $registers $quotient_registers] { fanin [pin_net [dict get $registers $name] D] }]
-  set divisor [lsort [lmap name [dict keys $registers $divisor_registers] { plain [[dict get $registers $name] getName] }]]
-  set candidates {}
-  dict for {name net} [lindex $cones 0] {
-    set common 1
-    foreach cone [lrange $cones 1 end] {
-      if {![dict exists $cone $name]} {
-        set common 0
-        break
-      }
-    }
-    if {$common && [support $net] eq $divisor} {
-      lappend candidates $net
-    }
-  }
-
-  # the flag, or its complement, must agree with the limit at and around it and at random divisors
-  set tests [list 0 1 [expr {$saturation_limit - 1}] $saturation_limit [expr {$saturation_limit + 1}] \
-    [expr {2 * $saturation_limit}] [expr {(1 << [llength $divisor]) - 1}]]
-  expr {srand(17)}
-  for {set k 0} {$k < 24} {incr k} {
-    lappend tests [expr {int(rand() * (1 << int(rand() * [llength $divisor] + 1)))}]
-  }
-  set flag ""
-  foreach net $candidates {
-    set agree 0
-    foreach value $tests {
-      set values [dict create]
-      foreach name $divisor {
-        regexp {\[(\d+)\]\$} $name -> bit
-        set register [dict get $registers [lindex [split $name \$] 0]]
-        dict set values [[pin_net $register Q] getName] [expr {($value >> $bit) & 1}]
-      }
-      if {[evaluate $net $values] == ($value <= $saturation_limit)} {
-        incr agree
-      }
-    }
-    if {$agree == [llength $tests] || $agree == 0} {
-      set flag $net
-      set flag_inverted [expr {$agree == 0}]
+# Synthesis removes the unread flag register in every base built so far. A base that kept it would
+# take its output as the flag, a path that has never run, so the script stops there rather than ship it
+# untried.
+if {[register $saturation_register] ne ""} {
+  error "respin: the base holds register $saturation_register; no base built so far has it, and this script has no tried path for it"
+}
+# Its term still drives every quotient register. It is the one net in the fan-in of all of them that
+# depends on the whole last divisor and nothing else.
+set cones [lmap name [dict keys $registers $quotient_registers] { fanin [pin_net [dict get $registers $name] D] }]
+set divisor [lsort [lmap name [dict keys $registers $divisor_registers] { plain [[dict get $registers $name] getName] }]]
+set candidates {}
+dict for {name net} [lindex $cones 0] {
+  set common 1
+  foreach cone [lrange $cones 1 end] {
+    if {![dict exists $cone $name]} {
+      set common 0
       break
     }
   }
-  if {$flag eq ""} {
-    error "respin: no saturation term among [llength $candidates] candidates in the quotient registers' fan-in"
+  if {$common && [support $net] eq $divisor} {
+    lappend candidates $net
   }
-  puts "respin: saturation term [$flag getName][expr {$flag_inverted ? " (inverted)" : ""}], driven by [[[driver $flag] getInst] getName]"
-
-  # the flag register resets to 0, so a complement is inverted ahead of it
-  set flag_point [location [[driver $flag] getInst]]
-  if {$flag_inverted} {
-    set inverter [nearest_spare inverter $flag_point]
-    rewire [$inverter findITerm A] $flag
-    set flag [output_net $inverter respin_saturated_next]
-  }
-  set saturation_flop [nearest_spare flop $flag_point $core_clock]
-  rewire [$saturation_flop findITerm D] $flag
-  rewire [$saturation_flop findITerm RESET_B] [nearest_reset_net [require_register $saturation_reset_register] [location $saturation_flop]]
-  set saturation_net [pin_net $saturation_flop Q]
-  set saturation_point [location $saturation_flop]
 }
+
+# the flag, or its complement, must agree with the limit at and around it and at random divisors
+set tests [list 0 1 [expr {$saturation_limit - 1}] $saturation_limit [expr {$saturation_limit + 1}] \
+  [expr {2 * $saturation_limit}] [expr {(1 << [llength $divisor]) - 1}]]
+expr {srand(17)}
+for {set k 0} {$k < 24} {incr k} {
+  lappend tests [expr {int(rand() * (1 << int(rand() * [llength $divisor] + 1)))}]
+}
+set flag ""
+foreach net $candidates {
+  set agree 0
+  foreach value $tests {
+    set values [dict create]
+    foreach name $divisor {
+      regexp {\[(\d+)\]\$} $name -> bit
+      set register [dict get $registers [lindex [split $name \$] 0]]
+      dict set values [[pin_net $register Q] getName] [expr {($value >> $bit) & 1}]
+    }
+    if {[evaluate $net $values] == ($value <= $saturation_limit)} {
+      incr agree
+    }
+  }
+  if {$agree == [llength $tests] || $agree == 0} {
+    set flag $net
+    set flag_inverted [expr {$agree == 0}]
+    break
+  }
+}
+if {$flag eq ""} {
+  error "respin: no saturation term among [llength $candidates] candidates in the quotient registers' fan-in"
+}
+puts "respin: saturation term [$flag getName][expr {$flag_inverted ? " (inverted)" : ""}], driven by [[[driver $flag] getInst] getName]"
+
+# the flag register resets to 0, so a complement is inverted ahead of it
+set flag_point [location [[driver $flag] getInst]]
+if {$flag_inverted} {
+  set inverter [nearest_spare inverter $flag_point]
+  rewire [$inverter findITerm A] $flag
+  set flag [output_net $inverter respin_saturated_next]
+}
+set saturation_flop [nearest_spare flop $flag_point $core_clock]
+rewire [$saturation_flop findITerm D] $flag
+rewire [$saturation_flop findITerm RESET_B] [nearest_reset_net [require_register $saturation_reset_register] [location $saturation_flop]]
+set saturation_net [pin_net $saturation_flop Q]
+set saturation_point [location $saturation_flop]
 
 # the sticky bit lives in a spare flop near the status read, which now reads it
 set sticky_point [location $old_sticky]
