@@ -152,6 +152,28 @@ $(RESPIN_FLOW_DIR)/xor.txt: scripts/gds_xor.py $(RESPIN_BASE)/final.gds $(RESPIN
 
 respin-xor: $(RESPIN_FLOW_DIR)/xor.txt
 
+# The respin script stops on a base that keeps the named net of change 1 or the flag register of change 2,
+# for no base built so far has them and their paths never ran. Each stop is seen to act on a scratch copy
+# of the routed base that has been given the name.
+RESPIN_PROBE_DIR := build/respin_probe
+RESPIN_PROBES := qualified_net saturation_register
+.PHONY: respin-stops
+respin-stops: $(FLOW_DIR)/final.odb
+	@for probe in $(RESPIN_PROBES); do \
+	  dir=$(RESPIN_PROBE_DIR)/$$probe; rm -rf $$dir; mkdir -p $$dir/base $$dir/respin; \
+	  RESPIN_BASE=$(FLOW_DIR) RESPIN_PROBE=$$probe FLOW_BUILD=$$dir/base $(PNR_RUN) flow/respin_probe.tcl \
+	    > $$dir/probe.log 2>&1 || { tail -20 $$dir/probe.log; exit 1; }; \
+	  if RESPIN_BASE=$$dir/base FLOW_BUILD=$$dir/respin $(PNR_RUN) flow/respin.tcl > $$dir/respin.log 2>&1; then \
+	    echo "respin stops: FAIL, the respin ran through on the copy with $$probe"; exit 1; \
+	  fi; \
+	  stop=$$(grep -o 'respin: the base holds [^;]*' $$dir/respin.log | head -1); \
+	  if [ -z "$$stop" ]; then \
+	    tail -20 $$dir/respin.log; echo "respin stops: FAIL, the respin failed on the copy with $$probe for another reason"; exit 1; \
+	  fi; \
+	  echo "respin stops on $$probe: $$stop"; \
+	done
+	@echo "RESPIN STOPS PASS"
+
 # testbench in the simulator, every run
 .PHONY: bench
 bench: sim-run
