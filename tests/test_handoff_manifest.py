@@ -1,0 +1,94 @@
+"""The hand-off manifest's pin and outline check, on small views written here."""
+
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "scripts"))
+from check_floorplan import FROZEN_DIE  # noqa: E402
+
+PACKAGE = "package p;\n  localparam int WIDTH = 2;\nendpackage\n"
+RTL = """module top
+  import p::*;
+(
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data,
+  output logic             ready // a comment
+);
+endmodule
+"""
+PINS = "# pin order\nedge,index,pin,layer,x_um,y_um\nwest,0,clk,Metal3,0,1\nwest,1,data[0],Metal3,0,2\nwest,2,data[1],Metal3,0,3\nnorth,0,ready,Metal2,4,9\n"
+
+
+def lef(pins, size=FROZEN_DIE):
+    blocks = "".join(
+        f"  PIN {name}\n    DIRECTION {direction} ;\n    USE SIGNAL ;\n  END {name}\n" for name, direction in pins)
+    supply = "  PIN VDD\n    DIRECTION INOUT ;\n    USE POWER ;\n  END VDD\n"
+    return f"VERSION 5.8 ;\nMACRO top\n  SIZE {size[0]} BY {size[1]} ;\n{supply}{blocks}END top\nEND LIBRARY\n"
+
+
+def liberty(directions):
+    return f"""library (top_slow) {{
+  default_cell_leakage_power : 0;
+  type ("data_type") {{ base_type : array ; bit_width : 2 ; bit_from : 1 ; bit_to : 0 ; }}
+  cell ("top") {{
+    pin ("clk") {{ direction : {directions['clk']} ; clock : true ; }}
+    bus ("data") {{
+      bus_type : data_type ;
+      direction : {directions['data']} ;
+      pin ("data[0]") {{ timing () {{ related_pin : "clk" ; }} }}
+      pin ("data[1]") {{ timing () {{ related_pin : "clk" ; }} }}
+    }}
+    pin ("ready") {{ direction : {directions['ready']} ; timing () {{ related_pin : "clk" ; }} }}
+  }}
+}}
+"""
+
+
+GOOD_LEF = [("clk", "INPUT"), ("data[0]", "INPUT"), ("data[1]", "INPUT"), ("ready", "OUTPUT")]
+GOOD_LIB = {"clk": "input", "data": "input", "ready": "output"}
+
+
+def run(tmp_path, lef_pins=GOOD_LEF, lib_directions=GOOD_LIB, size=FROZEN_DIE, corners=3):
+    (tmp_path / "p.sv").write_text(PACKAGE)
+    (tmp_path / "top.sv").write_text(RTL)
+    (tmp_path / "pins.csv").write_text(PINS)
+    views = tmp_path / "handoff"
+    views.mkdir()
+    (views / "top.lef").write_text(lef(lef_pins, size))
+    for corner in ["slow", "typ", "fast"][:corners]:
+        (views / f"top_{corner}.lib").write_text(liberty(lib_directions))
+    (views / "top.gds").write_bytes(b"\x00\x06\x00\x02\x02\x58")
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "handoff_manifest.py"), "--pins", str(tmp_path / "pins.csv"),
+         "--rtl", str(tmp_path / "top.sv"), "--package", str(tmp_path / "p.sv"), "--out",
+         str(tmp_path / "manifest.txt"), f"base={views}"],
+        capture_output=True, text=True)
+    return result
+
+
+def test_views_that_match_pass(tmp_path):
+    result = run(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    manifest = (tmp_path / "manifest.txt").read_text()
+    assert manifest.rstrip().endswith("HANDOFF MANIFEST PASS")
+    assert "top.gds" in manifest and "4 signal pins" in manifest and "the frozen outline" in manifest
+
+
+@pytest.mark.parametrize("case", ["lef_renamed", "lib_direction", "size", "corner_missing"])
+def test_views_that_differ_fail(tmp_path, case):
+    arguments = {}
+    if case == "lef_renamed":
+        arguments["lef_pins"] = [("clk", "INPUT"), ("data[0]", "INPUT"), ("data[1]", "INPUT"), ("readyx", "OUTPUT")]
+    elif case == "lib_direction":
+        arguments["lib_directions"] = {"clk": "input", "data": "output", "ready": "output"}
+    elif case == "size":
+        arguments["size"] = (FROZEN_DIE[0] + 1.0, FROZEN_DIE[1])
+    else:
+        arguments["corners"] = 2
+    result = run(tmp_path, **arguments)
+    assert result.returncode == 1, result.stdout
+    assert "HANDOFF MANIFEST FAIL" in result.stdout
