@@ -34,6 +34,8 @@ help:
 	@echo "make respin      metal-only respin of the routed base, its GDS and the XOR below Metal1"
 	@echo "make respin-signoff  the respin's whole sign-off run (make signoff runs it after the base's)"
 	@echo "make handoff     hand-off views of both revisions"
+	@echo "make handoff-manifest  sizes and SHA-256 of those views, with their pins and outline checked"
+	@echo "make respin-stops  the respin script's two stops, each on a scratch copy of the base"
 	@echo "make redo-STAGE  run one stage again, such as redo-pins or redo-cts"
 
 # layout stages, each reading the database of the one before
@@ -286,6 +288,14 @@ endef
 handoff: $(FLOW_DIR)/final.gds
 	$(call handoff_views,$(FLOW_DIR))
 	$(MAKE) --no-print-directory respin-handoff
+
+# generated from both revisions' hand-off views and committed as a run record: each file with its size and
+# SHA-256, and the pins and outline of the LEF and of each Liberty view against the pin order and the RTL
+HANDOFF_RUN ?=
+.PHONY: handoff-manifest
+handoff-manifest:
+	python3 scripts/handoff_manifest.py --pins doc/pin_order.csv --rtl rtl/$(TOP).sv --package rtl/mlse_pkg.sv \
+	  --run "$(HANDOFF_RUN)" --out runs/handoff_manifest.txt base=$(FLOW_DIR)/handoff respin=$(RESPIN_FLOW_DIR)/handoff
 
 # generated from the routed layout and committed: power feed points for sign-off, pin order
 .PHONY: feed-points pin-order
