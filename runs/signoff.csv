@@ -6,6 +6,7 @@ peridot_mlse,core_area_um2,4.88397e+06
 peridot_mlse,die_area_um2,5.00757e+06
 peridot_mlse,excepted_endpoints,3508
 peridot_mlse,exceptions,14
+peridot_mlse,frozen_outline_um2,5.00757e+06
 peridot_mlse,hold_slack_ns,0.081133
 peridot_mlse,max_delays_ns,8
 peridot_mlse,period_ns,8
@@ -22,6 +23,7 @@ peridot_mlse_respin,core_area_um2,4.88397e+06
 peridot_mlse_respin,die_area_um2,5.00757e+06
 peridot_mlse_respin,excepted_endpoints,3512
 peridot_mlse_respin,exceptions,14
+peridot_mlse_respin,frozen_outline_um2,5.00757e+06
 peridot_mlse_respin,hold_slack_ns,0.081133
 peridot_mlse_respin,max_delays_ns,8
 peridot_mlse_respin,period_ns,8
