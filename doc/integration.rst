@@ -174,17 +174,39 @@ above hold for both revisions.
 Hand-off views
 --------------
 
-``make handoff`` writes, for each revision, beside its routed database
-(``build/flow/handoff`` and ``build/respin/flow/handoff``): GDS, LEF,
-Liberty for the slow, typical and fast corners (each written in a session
-of its own, from constraints without the port driving cells), the Verilog
-netlist without fill, SPEF for each corner and the SDC of each mode. None
-of these are committed.
+Release 1.0 hands off the views that ``make handoff`` wrote, in run hoff-1,
+from the build of the clean-checkout run clean-4 (commit 0d21638). Each
+revision's views stand beside its routed database (``build/flow/handoff``
+and ``build/respin/flow/handoff``); they are not committed, and
+``runs/handoff_manifest.txt`` lists every file with its size and SHA-256.
+
+================================== =========================================================
+view                               files, in each revision's folder
+================================== =========================================================
+layout                             ``peridot_mlse.gds`` (merged with the kit's cells)
+abstract                           ``peridot_mlse.lef`` (pins, obstructions, size)
+timing models, three corners       ``peridot_mlse_slow.lib``, ``_typ.lib``, ``_fast.lib``
+netlist                            ``peridot_mlse.v`` (without fill cells)
+parasitics, three corners          ``peridot_mlse_slow.spef``, ``_typ.spef``, ``_fast.spef``
+constraints by mode                ``peridot_mlse_func.sdc``, ``peridot_mlse_shift.sdc``,
+                                   ``peridot_mlse_crossings.sdc`` (both modes)
+models' constraints                ``constraints_slow.sdc`` and the others: the function
+                                   mode without the port driving cells
+================================== =========================================================
+
+Each Liberty corner is written in a session of its own, with only that
+corner's libraries loaded, from the constraints without the port driving
+cells. ``make handoff-manifest`` (``scripts/handoff_manifest.py``) checks,
+for each revision, that the LEF and each of the three Liberty views name
+exactly the 179 pins of ``doc/pin_order.csv``, each with the direction that
+the RTL's top module gives it, and that the LEF's size is the frozen outline,
+4475.52 x 1118.88 um. It passed on hoff-1, and it fails on a copy of the views
+with one pin renamed in the LEF or in one Liberty view (``runs/release.rst``).
 
 * The kit's extraction rules are nominal only, so the three SPEF files
-  carry the same nominal parasitics; sign-off scales capacitance by 1.12 at
-  the slow corner and 0.88 at the fast one, and a chip-level timer should
-  do the same.
+  carry the same nominal parasitics (they differ in the corner's name
+  alone); sign-off scales capacitance by 1.12 at the slow corner and 0.88 at
+  the fast one, and a chip-level timer should do the same.
 * The timing-model writer leaves out path exceptions with ``-through`` or
   ``-to`` (the crossing constraints' maximum delays), so the Liberty models
   may be tighter than the block on those paths. Paths between ``clk`` and
@@ -197,14 +219,15 @@ What was run
 =============================================== ================================
 check                                           run
 =============================================== ================================
-whole sign-off of the base                      sign-12
-whole sign-off of the respin                    rsign-1
-XOR of the respin below Metal1                  eco-2
+whole sign-off of the base                      clean-4
+whole sign-off of the respin                    clean-4
+release bars, base and respin                   rel-2, rrel-2
+XOR of the respin below Metal1                  clean-4
+hand-off views and their manifest check         hoff-1
 clock trees, insertion and skew                 route-11, ``make clock-report``
 pin order                                       route-11, ``make pin-order``
-Liberty, three corners, each revision           ``make handoff``
 =============================================== ================================
 
 Not run: a chip-level timing run with these views, a chip-level IR run with
-the chip's real TopMetal2 grid, and the kit's extra DRC rules (left out of
-sign-off, see ``runs/signoff.rst``).
+the chip's real TopMetal2 grid. The kit's extra DRC rules are left out of
+sign-off at this size; run drc-x2 is recorded in ``runs/release.rst``.

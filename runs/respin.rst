@@ -14,7 +14,8 @@ Edits
 Synthesis of the base had dropped both objects that the changes name. The
 net ``known_qualified`` was merged into a three-input NAND of the ACS, and
 ``u_reciprocal.recip_saturated_q`` was removed because nothing read it. The
-script therefore takes its fallbacks:
+script therefore takes its fallbacks (since commit 6867d39 the only paths:
+a base that kept either object makes the script stop, see ``release.rst``):
 
 * Change 1 moves the ACS's one read of ``desc_b_q[61]`` (``in_preamble``)
   to ``desc_b_q[65]`` (``known``), which leaves known & known. No spare is
@@ -199,8 +200,9 @@ Open
 * Mutants: 25 of 30 for the respin's bench as for the base's; the five
   survivors are in ``signoff/pending``, so the respin is not signed off.
 * The script's paths for a kept ``known_qualified`` net and a kept
-  ``recip_saturated_q`` register have not run on any base, since synthesis
-  removed both in every base so far.
+  ``recip_saturated_q`` register had not run on any base, since synthesis
+  removed both in every base so far. They are now stops (commit 6867d39,
+  checked by ``make respin-stops``, ``release.rst``).
 * The release bars fail on the mutant item alone: ``signoff run
   signoff/peridot_mlse_respin.toml -j 6 --release`` (rrel-1, commit
   49b1114) ended ``SIGNOFF FAIL peridot_mlse_respin (not signed off): 30

@@ -57,11 +57,20 @@ ci-14    fresh clone of 592c6c6      CI, 10, serial    --     --     --     --  
 ci-15    fresh clone of b9fb037      CI, 10, 2 lanes   --     --     --     --       --  --
 eqr-1    respin of clean-2, 50cd625  equivalence       --     --     --     --       --  --
 drc-x1   clean-2's GDS, extra rules  stopped, 2 h 11   --     --     --     --       --  --
+clean-3a fresh clone of 6867d39      stopped early     --     --     --     --       --  --
+clean-3  fresh clone of 2b5943c      base: record FAIL +0.329 0      +0.081 0        0   2.173
+ci-16    fresh clone of b78014e      CI, 10 checks     --     --     --     --       --  --
+clean-4  fresh clone of 0d21638      make signoff      +0.329 0      +0.081 0        0   2.173
+stops-1  clean-4's base, 0d21638     respin stops      --     --     --     --       --  --
+stops-1c 0fca1e8's respin script     control, fails    --     --     --     --       --  --
+drc-x2   clean-3's GDS, extra rules  stopped, 4 h 15   --     --     --     --       --  --
+hoff-1   clean-4's build             hand-off views    --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
 markers in the sign-off rows. The n-well spacing fix is in ``drc_nwell.rst``. Routes 1 to 6 are described in
 ``route.rst``, the sign-off runs in ``signoff.rst``, the first synthesis
 and the engine count in ``synthesis.rst``, the mutation runs in
-``mutants.rst``, the metal-only respin in ``respin.rst``, and the four-engine layout and
-its sign-off in ``closure.rst``.
+``mutants.rst``, the metal-only respin in ``respin.rst``, the four-engine layout and
+its sign-off in ``closure.rst``, and the release candidate, release bars and
+hand-off views in ``release.rst``.

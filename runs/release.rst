@@ -1,0 +1,164 @@
+Release 1.0
+===========
+
+The records of the runs behind release 1.0: the frozen outline in the
+limits, the respin script's stops, the release candidate built from a clean
+checkout, the release bars, the hand-off views and the kit's extra DRC rules.
+All ran with sign-off version 1.6d on a machine of 15 cores.
+
+Frozen outline in the limits
+----------------------------
+
+The limits now hold a second die-area goal, ``frozen_outline_um2``: die area
+at most 5,007,600 um\ :sup:`2`, the 4475.52 x 1118.88 um outline fixed at the
+RTL freeze (commit 0fca1e8). Both revisions' configurations include the
+limits, so both are judged against it. The goal check of the base passed 5 of
+5 in the first clean run (clean-3 below), and the record check then failed
+because ``runs/signoff.csv`` had no figure ``frozen_outline_um2`` yet. The
+sign-off's ``--record``, run on the placement check of the rebuilt base and of
+the rebuilt respin, wrote the figure (5.00757e+06 um\ :sup:`2` for both;
+commit 0d21638).
+
+Respin script: two paths that never ran
+---------------------------------------
+
+The respin script had a path for a base that keeps the net
+``u_acs.known_qualified`` (change 1) and one for a base that keeps the
+register ``u_reciprocal.recip_saturated_q`` (change 2). Synthesis removes
+both from every base built so far, so neither path had ever run. Each is now a
+stop that names the condition it met and says that no base built so far has
+it (commit 6867d39); the path that every base takes is the only one left.
+
+``make respin-stops`` (commit f3be209) checks both stops. For each condition it
+writes a scratch copy of the routed base that holds the name (an empty net
+``u_acs.known_qualified``, or an unplaced scan flop named
+``u_reciprocal.recip_saturated_q``), runs the respin script on the copy, and
+requires that the script fails with its own stop message; a run that goes
+through, or fails for another reason, fails the check.
+
+* Run stops-1, ``make respin-stops`` in clean-4's clone (commit 0d21638) on
+  its routed base: ``RESPIN STOPS PASS``; the copies stopped with
+  ``respin: the base holds net u_acs.known_qualified`` and ``respin: the
+  base holds register u_reciprocal.recip_saturated_q``.
+* Control stops-1c, the same check in a scratch clone with the script
+  before the change (commit 0fca1e8's ``flow/respin.tcl``), on a copy of
+  clean-3's routed base: ``respin stops: FAIL, the respin ran
+  through on the copy with qualified_net``. The old path took the kept net,
+  moved its 0 loads (``change 1 moves 0 loads of u_acs.known_qualified``),
+  and finished the respin without error, with change 2 alone in it (14
+  spares, 36 nets routed again, no router marker). That is the silent
+  failure the untried path would have shipped: a respin without change 1 and
+  no message.
+
+Release candidate from a clean checkout
+---------------------------------------
+
+Each try ran ``make signoff`` in a fresh clone of one commit, placed beside
+the project's own checkout so that the lock check had the locked limits to
+compare, with an empty build folder.
+
+* **clean-3a** (commit 6867d39): stopped by hand after about 19 minutes. A probe run of ``make respin-stops`` from the project's
+  own checkout was pointed at this clone's layout folder; its make rebuilt
+  the layout there, with four threads, while this clone's sign-off was
+  reading it. The rebuilt netlist was byte for byte the one before (same
+  SHA-256), but a run whose inputs changed under it is no record, so it was
+  stopped and nothing from it counts. The probe check now runs on its own
+  copies only.
+* **clean-3** (commit 2b5943c, a fresh clone): 1 hour 28 minutes, ``make
+  signoff exit 2`` after the base's sign-off, which read ``SIGNOFF FAIL
+  peridot_mlse (not signed off): 28 passed; failed: record; open:
+  mutants``. The record check failed with ``1 figures are not in
+  runs/signoff.csv (--record writes them): frozen_outline_um2``, the new
+  goal's figure. Every other check was as before, the goal check passed 5
+  of 5 with the frozen outline, and the respin's part did not start. The
+  cause was fixed in ``runs/signoff.csv`` (commit 0d21638, see above).
+
+* **clean-4** (commit 0d21638, a fresh clone, the release candidate):
+  ``make signoff exit 0`` after 3 hours 15 minutes (09:35 to 12:50), beside
+  CI run ci-16, drc-x2 and, from 12:21, the release-bar runs. Synthesis gave
+  87,486 cells (85,232 buffers and ties aside), the layout the same flow
+  summary as route-11 (setup +0.233 ns, hold +0.088 ns, 116,183 cells, no
+  router marker or antenna violation), and the respin again took 0 and 14
+  spare cells with 0 of 241 layers below Metal1 different.
+
+  .. code-block:: text
+
+     SIGNOFF OPEN peridot_mlse (not signed off): 29 passed; open: mutants;
+       not applicable: frozen, rebuilt, levels, faults
+     SCAN SHIFT PASS
+     SURVIVOR SIM PASS: 5 mutants, 12 bench runs and 3 of the check's own each,
+       no output port differs from the unmutated RTL
+     survivor-sim control: the check fails on a caught mutant, as it must
+     routed layout: pass
+     241 layers below Metal1 compared, 232 of them empty in both files, 0 differ
+     SIGNOFF OPEN peridot_mlse_respin (not signed off): 30 passed; open: mutants;
+       not applicable: rebuilt, levels, faults
+     SCAN SHIFT PASS
+     SURVIVOR SIM PASS: 5 mutants, 12 bench runs and 3 of the check's own each,
+       no output port differs from the unmutated RTL
+     make signoff exit 0 after 11729 s
+
+  Both revisions are open on the mutant row alone. The goal check passed 5
+  of 5 on the base and 8 of 8 on the respin, the new outline goal included
+  (5,007,569.8 um\ :sup:`2` against at most 5,007,600). Figures, base /
+  respin: setup +0.329 / +0.328 ns, hold +0.081 ns, 39 of 39 slack items,
+  152.1 mW, IR drop 0.765 mV (0.064%) VDD and 0.737 mV VSS, coverage 99.6%
+  of lines and 99.3% of branches, mutants 25 of 30 (83.3%) and 17 of 20 in
+  control logic with the same five survivors, gate-level simulation 24 of
+  24, frozen 8 of 8 on the respin with no cell added, moved or removed. The
+  RTL check proved 18,819 of 19,309 registers' next states on the base and
+  18,799 of 19,303 on the respin; the other 490 and 504 rest on 64 random
+  runs of 20,000 cycles with no difference.
+
+CI (ci-16)
+----------
+
+``.ci/run`` in a fresh clone of commit b78014e with an empty ``HOME``
+ended ``10 passed, 0 failed`` in 21 minutes 49 seconds, beside clean-4's
+layout and drc-x2. The model lane ran 65 tests, the five new ones of the
+hand-off manifest check among them. The later commits change records,
+documents and ``runs/signoff.csv`` only, which CI does not read.
+
+Hand-off views (hoff-1)
+-----------------------
+
+``make handoff`` in clean-4's clone after its ``make signoff``, 2 minutes:
+both revisions' GDS, LEF, Liberty for the slow, typical and fast corners
+(one session each), netlist, SPEF for each corner and the SDC of each mode,
+with the function mode's constraints without port driving cells that the
+models came from. ``make handoff-manifest`` wrote
+``runs/handoff_manifest.txt`` from them (a generated file, with its
+generator ``scripts/handoff_manifest.py``): ``HANDOFF MANIFEST PASS``, the
+LEF and each Liberty view of both revisions name the 179 pins of
+``doc/pin_order.csv`` with the RTL's directions, and both LEFs are 4475.52
+x 1118.88 um. Every file of both revisions has the SHA-256 of a scratch run of the
+same views from clean-3's build, so the views repeat.
+
+The check was seen to fail on a copy of hoff-1's base views with one pin
+renamed in the LEF (``dec_valid`` to ``dec_valid_x``): ``problem: base
+peridot_mlse.lef: 1 pins of the pin order missing, such as dec_valid``,
+``HANDOFF MANIFEST FAIL: 2 problems``, exit 1. On a scratch copy with one
+pin renamed in the typical Liberty view (``apb_pready``) it failed the same
+way. Its own tests (``tests/test_handoff_manifest.py``) also fail it on a
+wrong direction, a wrong size and a missing corner.
+
+Extra DRC rules (drc-x2)
+------------------------
+
+``signoff run --only drc -j 2`` with a scratch copy of the sign-off
+configuration (not committed) that sets ``[decks] extra_rules = true`` and
+``patience = 10``, on the base GDS of clean-3's layout (SHA-256
+e2827965..., byte for byte the GDS that clean-4 streamed), started at 08:07
+beside the release candidate. The front-end, back-end and well decks ended
+by 09:04 (57 minutes). The extra deck started at 08:18 and ran on one core
+until it was stopped at 12:33, after 4 hours 15 minutes, so that its 10.8 GB
+would not push the release candidate's runs out of memory (two release-bar
+runs had already been killed by the machine's out-of-memory handler, see
+below). It gave no verdict. Its log, written out when it was stopped, shows
+where it stood: 231 rule evaluations had reported, each with 0 errors, up to
+the MIM rules, and it was inside the latch-up rule ``LU.a`` (at line 2838 of
+the deck's 3071), a 20 um enlargement of every n-tie inside NWell in
+0.1 um steps; the log does not say when that rule began. What a stopped run
+wrote is
+not a result: DRC with the extra rules stays open, and the sign-off at
+release leaves them out above 10,000 cells.

@@ -10,100 +10,122 @@ burst capture (north) and the deinterleaver (south).
 
 ![Routed layout](doc/layout_routed_small.png)
 
-**Status: not signed off; release 1.0 is not made.** The RTL is frozen at
-commit e4285d1 (four engines). The layout figures come from run route-11
-(flow of commit 98a5201, the same result as with the flow of a875ea3) and
-the respin from run eco-2 on it. The sign-off figures come from run
-clean-2, a clean-checkout `make signoff` of commit 50cd625 that rebuilt
-synthesis, layout and respin and ran both revisions' whole sign-off with
-the lock compared (29 and 30 checks passed); it repeated exactly the
-figures of the whole runs sign-12 and rsign-1 (commit 645595f, bench of
-da6d64e) and of clean-1 (commit 8e89602) (`runs/closure.rst`,
-`runs/respin.rst`). Every check passes on both revisions except the
-mutant score, so both read `SIGNOFF OPEN` on that one item (see below).
+**Status: release 1.0, not signed off.** Both revisions, the base and its
+metal-only respin, read `SIGNOFF OPEN` on one item, the mutant score, and
+on nothing else; neither reads `SIGNOFF PASS`. The RTL is frozen at commit
+e4285d1 (four engines). Every figure below comes from run clean-4: `make
+signoff` in a fresh clone of commit 0d21638 with nothing built and the
+lock compared, which rebuilt synthesis, the layout (the same result as
+route-11), the respin (the same as eco-2) and ran both revisions' whole
+sign-off with their scan shift, survivor and routed checks
+(`runs/release.rst`).
 
 ## Targets and results
 
 Both revisions share the outline, the placement and every mask below
-Metal1; where the respin's figure differs it is given after a slash.
+Metal1; where the respin's figure differs it is given after a slash. The
+run column names the sign-off check of clean-4 that gave the figure.
 
 | target | specification | measured, base / respin | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 125 MHz | setup slack +0.329 / +0.328 ns, every mode and corner (39 of 39) | clean-2 `slack` |
-| hold, slow and fast | 0.05 ns uncertainty | hold slack +0.081 ns | clean-2 `slack` |
-| APB clock | 50 MHz, asynchronous | met; crossings 8 of 8 | clean-2 |
-| throughput | cycles per symbol x engines at most 1,280 | 320 x 4 = 1,280 | clean-2 `bench` |
+| core clock, slow corner, 5% OCV | 125 MHz | setup slack +0.329 / +0.328 ns, every mode and corner (39 of 39) | clean-4 `slack` |
+| hold, slow and fast | 0.05 ns uncertainty | hold slack +0.081 ns | clean-4 `slack` |
+| APB clock | 50 MHz, asynchronous | met; crossings 8 of 8 | clean-4 `crossings` |
+| throughput | cycles per symbol x engines at most 1,280 | 320 x 4 = 1,280 | clean-4 `bench`, `goals` |
 | engines | 4 to 8, by the sizing rule | 4 (8 kept as a working value, bench-e8 160 x 8) | `runs/synthesis.rst` |
-| cells | about 105,000 (planned size corrected to the measured 85,232) | 85,232 synthesized (buffers and ties aside) | synth-2 |
-| die area | at most 7 mm2, 4:1 | 4475.52 x 1118.88 um, 5.008 mm2 | clean-2 `goals`, floorplan check |
+| cells | about 105,000 (planned size corrected to the measured 85,232) | 85,232 synthesized (buffers and ties aside) | clean-4 synthesis, as synth-2 |
+| die area | at most 7 mm2, 4:1 | 4475.52 x 1118.88 um, 5.008 mm2 | clean-4 `goals` |
+| frozen outline | die area at most 5,007,600 um2 | 5,007,570 um2 | clean-4 `goals` |
 | starting utilization | 60% | 59.86% | floorplan check |
-| static IR drop | 3% per rail | 0.064% (0.765 mV) VDD, 0.061% VSS | clean-2 `ir` |
-| spares | 2% of cell area, each kind within 150 um | 2.22%, worst 124.0 um on the routed DEF | routed check, route-11 |
-| router DRC, antennas | none | 0, 0 | route-11, eco-2 |
-| DRC (IHP deck, without the extra rules) | no marker | pass | clean-2 `drc` |
-| LVS | clean | clean | clean-2 `lvs` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | clean-2 `electrical` |
-| gate-level simulation | every run, netlist and synthesis | 24 of 24 | clean-2 `gatesim` |
-| power (workload, typical) | -- | 152.1 mW | clean-2 `power` |
-| coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | clean-2 `coverage` |
-| mutants | 85% of 30 drawn, 70% of 20 in control | 25 of 30 (83%), **open**; control 17 of 20; the five survivors change no output port in simulation (not a proof) | clean-2 `mutants`, mut-13; surv-1, surv-1r |
-| scan | every flop on a chain | 19,775 flops on 8 chains, SCAN SHIFT PASS | route-11, `make scan-sim` |
-| metal-only respin | at most 30 gates a change, masks below Metal1 kept | change 1: 0 spares, change 2: 14; 0 of 241 layers differ; frozen 8 of 8; no cell added, moved or removed | eco-2, clean-2 |
-
-## What is closed
-
-- Timing, electrical limits, DRC with the IHP deck, LVS, equivalence,
-  gate-level simulation, crossings, IR drop, power, coverage and the
-  locked goals pass in whole sign-off runs of both revisions (clean-2,
-  as in sign-12 and rsign-1).
-- The respin keeps placement, clock tree, pins, pin order, outline and
-  every layer below Metal1 (frozen check and the GDS XOR).
-- Hand-off views of both revisions (`make handoff`) and the integration
-  notes (`doc/integration.rst`) for the four-engine outline.
-- One command rebuilds and judges both revisions from committed files
-  (`make signoff`, clean-1 and clean-2), and CI passes in a fresh clone
-  with an empty `HOME` (ci-15, commit b9fb037: 10 passed, 0 failed in
-  22 minutes).
-
-## What is open
-
-- **Mutants, both revisions:** 25 of 30 drawn mutants are caught (83%,
-  85% needed). A better test killed the sixth survivor of the earlier
-  draw (the `clamp_` cases). The five left change no output, as argued in
-  `runs/mutants.rst`, but the sign-off's equivalence proofs and its
-  analysis of idle memory pins do not finish on this design, also with
-  five times the time-out, and a retry with the same sign-off version
-  (mut-13) drew and left the same five. They stay in `signoff/pending` as
-  a `tool:` row. The smallest own check that stands in is a differential
-  simulation (`make survivor-sim`, `make respin-survivor-sim`): each
-  survivor is written into a copy of the RTL and played against the
-  unmutated RTL through the 12 bench runs and three runs with a core reset
-  inside a burst, comparing every output port at every change. Runs surv-1
-  and surv-1r (commit 50cd625) found no output that differs on either
-  revision, and the check fails on a mutant that the bench catches
-  (surv-1c). It is a simulation over that stimulus, not a proof, so the
-  item stays open; the survivor `symbol_valid_q` without reset is
-  exercised only by the check's own reset runs, never by the bench.
-  Because of this item neither revision is signed off, and the release
-  bars fail on it (rel-1, rrel-1).
-- DRC runs without the kit's extra rules, which had not finished after
-  105 minutes on the eight-engine die, nor after 2 hours 11 minutes on one
-  core on the four-engine die (drc-x1, stopped without a verdict).
-- The sign-off's RTL check is not a full proof: 490 of 61,949 compare
-  points of the base and 504 of 61,863 of the respin rest on 20,000
-  random cycles (clean-2); the equivalence tool's proofs stand beside
-  it: the base's routed netlist against the RTL (`make equiv-layout`,
-  passed in CI runs ci-13 to ci-15) and the respin's routed netlist
-  against the patched RTL through its synthesis (`make equiv-respin`,
-  run eqr-1 on clean-2's build).
+| static IR drop | 3% per rail | 0.064% (0.765 mV) VDD, 0.061% VSS | clean-4 `ir` |
+| spares | 2% of cell area, each kind within 150 um | 2.22%, worst 124.0 um on the routed DEF | clean-4 routed check |
+| router DRC, antennas | none | 0, 0 | clean-4 layout and respin |
+| DRC (IHP deck, without the extra rules) | no marker | pass | clean-4 `drc` |
+| LVS | clean | clean | clean-4 `lvs` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | clean-4 `electrical` |
+| gate-level simulation | every run, netlist and synthesis | 24 of 24 | clean-4 `gatesim` |
+| power (workload, typical) | -- | 152.1 mW | clean-4 `power` |
+| coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | clean-4 `coverage` |
+| mutants | 85% of 30 drawn, 70% of 20 in control | 25 of 30 (83%), **open**; control 17 of 20; the five survivors change no output port in simulation (not a proof) | clean-4 `mutants` and survivor check |
+| scan | every flop on a chain | 19,775 flops on 8 chains, SCAN SHIFT PASS on both | clean-4 `make scan-sim` |
+| metal-only respin | at most 30 gates a change, masks below Metal1 kept | change 1: 0 spares, change 2: 14; 0 of 241 layers differ; frozen 8 of 8; no cell added, moved or removed | clean-4 respin, `frozen` |
 
 ## Release 1.0
 
-Not made. Release 1.0 needs `SIGNOFF PASS` for both revisions from one
-clean-checkout `make signoff` and a passing `signoff run --release` on
-each; the mutant item above stands in the way. The release bars on the
-base (run rel-1, commit 7a9cb17) and on the respin (rrel-1, commit 49b1114)
-failed on that item alone, with 29 and 30 checks passed.
+Release 1.0 is made with both revisions at `SIGNOFF OPEN` on the mutant
+row alone. `signoff run --release` is run on each revision on clean-4's
+build (runs rel-2 and rrel-2, `runs/release.rst`); their results are not in
+yet at this commit. The release bars on the earlier build (rel-1, rrel-1)
+failed on the mutant row alone.
+
+### What it contains
+
+- The base: the four-engine block, RTL frozen at e4285d1, laid out by the
+  flow in `flow/` (route-11, rebuilt unchanged by clean-4).
+- The respin, metal only, on the routed base, with both changes of the
+  specification's section on the revisions: change 1 (the known-symbol
+  flag honoured at every symbol, rewiring only) and change 2 (STATUS bit 2
+  a sticky reciprocal-saturation bit, 14 spare cells). `eco/` holds the
+  RTL and bench patches, `flow/respin.tcl` the script.
+- The hand-off views of both revisions (run hoff-1, from clean-4's build):
+  GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF
+  and SDC by mode. `runs/handoff_manifest.txt` lists every file with its
+  size and SHA-256 and records the check that the LEF and each Liberty
+  name the 179 pins of `doc/pin_order.csv` with the RTL's directions, and
+  that the LEF's size is the frozen outline.
+- The integration notes, `doc/integration.rst`.
+
+### What is closed
+
+- Timing, electrical limits, DRC with the IHP deck, LVS, equivalence,
+  gate-level simulation, crossings, IR drop, power, coverage, the locked
+  goals (the frozen outline too) and the record pass in the whole sign-off
+  runs of both revisions (clean-4).
+- The respin keeps placement, clock tree, pins, pin order, outline and
+  every layer below Metal1 (the frozen check and the GDS XOR). Its script
+  has no path that never ran: the two for a base that kept the named net or
+  register are stops, each seen to act (`make respin-stops`).
+- One command rebuilds and judges both revisions from committed files
+  (`make signoff`, clean-4), and CI passes in a fresh clone with an empty
+  `HOME` (ci-16).
+
+### What is open
+
+- **Mutants, both revisions (`tool:` row in `signoff/pending`).** 25 of 30
+  drawn mutants are caught (83%, 85% needed). The five survivors change no
+  output, as argued in `runs/mutants.rst`, but the sign-off's equivalence
+  proofs and its analysis of idle memory pins do not decide them on this
+  design, also with five times the time-out, and retries with the same
+  sign-off version (mut-13, clean-4) drew and left the same five. No test
+  can catch a mutant that changes no output, and neither the design nor
+  the draw may change, so the row stays. The smallest own check that stands
+  in is a differential simulation (`make survivor-sim`, `make
+  respin-survivor-sim`): each survivor is written into a copy of the RTL and
+  played against the unmutated RTL through the 12 bench runs and three runs
+  with a core reset inside a burst, comparing every output port at every
+  change. It passed on both revisions in clean-4 and fails on a mutant
+  that the bench catches (surv-1c). What it does not show: it is a
+  simulation over that stimulus, not a proof that no input sequence tells a
+  survivor apart, and the survivor `symbol_valid_q` without reset is
+  exercised only by the check's own reset runs, never by the bench.
+- **DRC with the kit's extra rules.** The sign-off at release leaves them
+  out above 10,000 cells. Run drc-x2 ran them on the base GDS (the one
+  clean-4 streamed) beside the release candidate: the main decks found no
+  marker in 57 minutes; the extra deck ran 4 hours 15 minutes on one core
+  without finishing, inside the latch-up rule `LU.a`, and was stopped to
+  keep the release candidate's runs in memory. It gave no verdict, so the
+  item stays open.
+- **RTL check compare points on random cycles.** The sign-off's RTL check
+  rests 490 of 61,949 compare points of the base and 504 of 61,863 of the
+  respin on 20,000 random cycles rather than a proof. The equivalence
+  tool's proofs stand beside it: the base's routed netlist against the RTL
+  (`make equiv-layout`, passed in CI) and the respin's routed netlist
+  against the patched RTL through its synthesis (`make equiv-respin`, run
+  eqr-1).
+
+Neither revision reads `SIGNOFF PASS`: the mutant score is below its bar
+on both, and the only thing that could close it, a proof that the five
+survivors are equivalent, is what the sign-off's check does not finish.
 
 ## Running it
 
@@ -124,6 +146,8 @@ generated file.
 | `make signoff` | the whole sign-off run of the base with its scan, clock, X and survivor checks, then the respin's with its scan shift and survivor check |
 | `make survivor-sim` | the five surviving mutants against the unmutated RTL at every output port, then the control that must fail |
 | `make respin` | the metal-only respin of the routed base, its GDS and the XOR below Metal1 |
+| `make respin-stops` | the respin script's two stops, each on a scratch copy of the routed base that holds the name it stops on |
+| `make handoff-manifest` | `runs/handoff_manifest.txt` from both revisions' views: sizes, SHA-256, pins and outline checked |
 
 ## Documents
 
@@ -132,4 +156,5 @@ generated file.
 - `doc/floorplan.rst`: outline, macro places, pins and grid
 - `doc/integration.rst`: clocks, budgets, power feed, test and hand-off
 - `doc/design_review.rst`: review findings and the tests that cover them
+- `runs/release.rst`: the release candidate, the release bars, the hand-off views and their manifest
 - `runs/`: the runs table and the records of runs that decided something
