@@ -130,9 +130,9 @@ within its budget above the block's share.
 ======================================= ====================== ==================
 figure                                  value                  run
 ======================================= ====================== ==================
-power, workload run, typical corner     152.1 mW               sign-12, rsign-1
-worst static drop, VDD                  0.064% (0.765 mV)      sign-12, rsign-1
-worst static drop, VSS                  0.061% (0.737 mV)      sign-12, rsign-1
+power, workload run, typical corner     152.1 mW               clean-4
+worst static drop, VDD                  0.064% (0.765 mV)      clean-4
+worst static drop, VSS                  0.061% (0.737 mV)      clean-4
 ======================================= ====================== ==================
 
 The drop is static, with the feed points as ideal supplies; the power comes

@@ -142,6 +142,22 @@ pin renamed in the typical Liberty view (``apb_pready``) it failed the same
 way. Its own tests (``tests/test_handoff_manifest.py``) also fail it on a
 wrong direction, a wrong size and a missing corner.
 
+Release bars (rel-2, rrel-2)
+---------------------------
+
+``signoff run signoff/peridot_mlse.toml --release -j 4 -D layout=build/flow``
+and ``signoff run signoff/peridot_mlse_respin.toml --release -j 4``, each
+with its own ``--out``, in clean-4's clone on its build.
+
+* First tries, started while clean-4's respin was still being judged
+  (11:00 and 11:17): both were killed by the machine's out-of-memory handler
+  (exit 137, after 24 and 12 minutes), with three sign-off runs and the
+  extra DRC deck in 47 GB at once. Killed runs give no result.
+* rel-2, started again at 12:21 beside the respin's sign-off: running at
+  this commit.
+* rrel-2, started at 12:39 when the respin's sign-off had ended: running at
+  this commit.
+
 Extra DRC rules (drc-x2)
 ------------------------
 
