@@ -143,7 +143,7 @@ way. Its own tests (``tests/test_handoff_manifest.py``) also fail it on a
 wrong direction, a wrong size and a missing corner.
 
 Release bars (rel-2, rrel-2)
----------------------------
+----------------------------
 
 ``signoff run signoff/peridot_mlse.toml --release -j 4 -D layout=build/flow``
 and ``signoff run signoff/peridot_mlse_respin.toml --release -j 4``, each
