@@ -10,7 +10,7 @@ burst capture (north) and the deinterleaver (south).
 
 ![Routed layout](doc/layout_routed_small.png)
 
-The routed base, picture of route-11 (the layout that clean-4 rebuilt unchanged).
+The routed base, picture of route-11; clean-4 rebuilt this layout with the same flow summary.
 
 **Status: release 1.0, not signed off.** Both revisions, the base and its
 metal-only respin, read `SIGNOFF OPEN` on one item, the mutant score, and
