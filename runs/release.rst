@@ -153,10 +153,15 @@ with its own ``--out``, in clean-4's clone on its build.
   (11:00 and 11:17): both were killed by the machine's out-of-memory handler
   (exit 137, after 24 and 12 minutes), with three sign-off runs and the
   extra DRC deck in 47 GB at once. Killed runs give no result.
-* rel-2, started again at 12:21 beside the respin's sign-off: running at
-  this commit.
-* rrel-2, started at 12:39 when the respin's sign-off had ended: running at
-  this commit.
+* rel-2, started again at 12:21 beside the respin's sign-off: 1 hour 50
+  minutes, ``SIGNOFF FAIL peridot_mlse (not signed off): 29 passed; failed:
+  mutants; not applicable: frozen, rebuilt, levels, faults`` (exit 1).
+* rrel-2, started at 12:39 when the respin's sign-off had ended: 1 hour 48
+  minutes, ``SIGNOFF FAIL peridot_mlse_respin (not signed off): 30 passed;
+  failed: mutants; not applicable: rebuilt, levels, faults`` (exit 1).
+
+Both fail on the mutant item alone, as rel-1 and rrel-1 did; every other
+check passes at the release bars.
 
 Extra DRC rules (drc-x2)
 ------------------------

@@ -65,6 +65,8 @@ stops-1  clean-4's base, 0d21638     respin stops      --     --     --     --  
 stops-1c 0fca1e8's respin script     control, fails    --     --     --     --       --  --
 drc-x2   clean-3's GDS, extra rules  stopped, 4 h 15   --     --     --     --       --  --
 hoff-1   clean-4's build             hand-off views    --     --     --     --       --  --
+rel-2    clean-4's build, 0d21638    release bars      +0.329 0      +0.081 --       0   2.173
+rrel-2   clean-4's respin, 0d21638   release bars      +0.328 0      +0.081 --       0   2.173
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

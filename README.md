@@ -55,10 +55,9 @@ run column names the sign-off check of clean-4 that gave the figure.
 ## Release 1.0
 
 Release 1.0 is made with both revisions at `SIGNOFF OPEN` on the mutant
-row alone. `signoff run --release` is run on each revision on clean-4's
-build (runs rel-2 and rrel-2, `runs/release.rst`); their results are not in
-yet at this commit. The release bars on the earlier build (rel-1, rrel-1)
-failed on the mutant row alone.
+row alone. `signoff run --release` on clean-4's build fails on the
+mutant item alone on each revision: run rel-2 (base, 29 passed) and run
+rrel-2 (respin, 30 passed), `runs/release.rst`.
 
 ### What it contains
 
