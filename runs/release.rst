@@ -11,7 +11,8 @@ Frozen outline in the limits
 
 The limits now hold a second die-area goal, ``frozen_outline_um2``: die area
 at most 5,007,600 um\ :sup:`2`, the 4475.52 x 1118.88 um outline fixed at the
-RTL freeze (commit 0fca1e8). Both revisions' configurations include the
+RTL freeze of e4285d1 (copied into the limits in commit 0fca1e8). Both
+revisions' configurations include the
 limits, so both are judged against it. The goal check of the base passed 5 of
 5 in the first clean run (clean-3 below), and the record check then failed
 because ``runs/signoff.csv`` had no figure ``frozen_outline_um2`` yet. The
