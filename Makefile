@@ -9,6 +9,8 @@ SHELL := bash
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # cores for a whole sign-off run, fixed so that runs repeat
 SIGNOFF_JOBS ?= 6
+# a level other than the base names its pictures and feed points with this suffix
+LEVEL_SUFFIX ?=
 FLOW_DIR := build/flow
 FUNC_SDC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["flow"]["sdc"]))')
 
@@ -37,6 +39,8 @@ help:
 	@echo "make handoff-manifest  sizes and SHA-256 of those views, with their pins and outline checked"
 	@echo "make respin-stops  the respin script's two stops, each on a scratch copy of the base"
 	@echo "make redo-STAGE  run one stage again, such as redo-pins or redo-cts"
+	@echo "make e8-TARGET   TARGET on the eight-engine speed grade, such as e8-synth, e8-place, e8-route or e8-bench"
+	@echo "make e8-signoff  the speed grade's whole sign-off (make signoff judges the base and the respin only)"
 
 # layout stages, each reading the database of the one before
 STAGES := floorplan macros pins scan power global_place stitch detail_place cts global_route detail_route eco_timing
@@ -105,7 +109,7 @@ place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/timing.txt $(FLOW_DIR)/layout_pl
 
 # sixteen colours keep the committed picture small
 picture: $(FLOW_DIR)/layout_placed.png
-	convert $< -colors 16 doc/layout_placed.png
+	convert $< -colors 16 doc/layout_placed$(LEVEL_SUFFIX).png
 
 .PHONY: route route-picture clock-report scan-sim
 route: $(FLOW_DIR)/final.gds
@@ -113,7 +117,7 @@ route: $(FLOW_DIR)/final.gds
 	@cat $(FLOW_DIR)/final.txt
 
 route-picture: $(FLOW_DIR)/layout_routed.png
-	convert $< -colors 16 doc/layout_routed.png
+	convert $< -colors 16 doc/layout_routed$(LEVEL_SUFFIX).png
 
 clock-report: $(FLOW_DIR)/final.odb
 	$(PNR_RUN) scripts/clock_report.tcl | tee $(FLOW_DIR)/clock_report.log | grep -v '^\[\|^read\|^generated'
@@ -300,7 +304,7 @@ handoff-manifest:
 # generated from the routed layout and committed: power feed points for sign-off, pin order
 .PHONY: feed-points pin-order
 feed-points: $(FLOW_DIR)/final.def
-	python3 scripts/feed_points.py $(FLOW_DIR)/final.def signoff/$(TOP).power.toml
+	python3 scripts/feed_points.py $(FLOW_DIR)/final.def signoff/$(TOP)$(LEVEL_SUFFIX).power.toml
 
 pin-order: $(FLOW_DIR)/final.def
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def doc/pin_order.csv
@@ -309,8 +313,10 @@ pin-order: $(FLOW_DIR)/final.def
 FORCE:
 
 # metal-only respin: the patches in eco/ applied to copies of rtl/ and tb/
-RESPIN_DIR := build/respin
+RESPIN_DIR ?= build/respin
 RESPIN_SOURCE ?= .
+# an engine count written into the patched package, for the speed grade
+RTL_ENGINES ?=
 RESPIN_PATCHES := $(sort $(wildcard eco/change*.patch)) eco/bench.patch
 RESPIN_TESTS := $(SIM_TESTS) known_data recip_status
 RESPIN_SIGNOFF := signoff/peridot_mlse_respin.toml
@@ -331,10 +337,16 @@ respin-rtl:
 	  fi; \
 	  echo "respin: applied $$patch"; \
 	done
+	@if [ -n "$(RTL_ENGINES)" ]; then \
+	  sed -i 's/^`define MLSE_ENGINES [0-9]*$$/`define MLSE_ENGINES $(RTL_ENGINES)/' $(RESPIN_DIR)/staging/rtl/mlse_pkg.sv; \
+	  grep -qx '`define MLSE_ENGINES $(RTL_ENGINES)' $(RESPIN_DIR)/staging/rtl/mlse_pkg.sv \
+	    || { echo "rtl: the package holds no engine count to set to $(RTL_ENGINES)"; exit 1; }; \
+	  echo "rtl: MLSE_ENGINES = $(RTL_ENGINES)"; \
+	fi
 	@rsync -rc --delete $(RESPIN_DIR)/staging/rtl/ $(RESPIN_DIR)/rtl/
 	@rsync -rc --delete $(RESPIN_DIR)/staging/tb/ $(RESPIN_DIR)/tb/
 	@rm -rf $(RESPIN_DIR)/staging
-	@python3 scripts/respin_design.py $(RESPIN_DIR)/design.json
+	@python3 scripts/respin_design.py --root $(RESPIN_DIR) $(RESPIN_DIR)/design.json
 
 respin-bench: respin-rtl
 	$(MAKE) --no-print-directory sim-run SIM_BUILD=build/respin_tb SIM_TESTS="$(RESPIN_TESTS)" \
@@ -361,3 +373,39 @@ respin-scan-sim: respin-layout
 
 respin-handoff: respin-layout
 	$(call handoff_views,$(RESPIN_FLOW_DIR))
+
+# Eight-engine speed grade, level peridot_mlse_e8: the rtl/ and tb/ of the respin, patched by make respin-rtl
+# into a folder of its own with MLSE_ENGINES = 8, and laid out by the same stage scripts and settings as the
+# base. Each e8-TARGET runs TARGET of this file on the speed grade's folders.
+E8_DIR := build/e8
+E8_CONFIG := signoff/peridot_mlse_e8.toml
+E8_VARS = FLOW_DIR=$(E8_DIR)/flow SYNTH_DIR=$(E8_DIR)/synth \
+  RTL_FILES="$(RTL_FILES:rtl/%=$(E8_DIR)/rtl/%)" TB_FILES="$(TB_FILES:tb/%=$(E8_DIR)/tb/%)" \
+  SIGNOFF_CONFIG=$(E8_CONFIG) LEVEL_SUFFIX=_e8 SIM_BUILD=$(E8_DIR)/sim SIM_TESTS="$(RESPIN_TESTS)" \
+  EQUIV_DIR=$(realpath build)/e8/synth/equiv EQUIV_LAYOUT_DIR=$(realpath build)/e8/equiv_layout \
+  LAYOUT_NETLIST=$(E8_DIR)/flow/final.v
+E8_TARGETS := synth equiv floorplan place picture route route-picture clock-report scan-sim equiv-layout \
+  feed-points bench
+
+.PHONY: e8-rtl $(E8_TARGETS:%=e8-%) e8-signoff e8-handoff e8-floorplan-check
+e8-rtl:
+	@mkdir -p $(E8_DIR)
+	@flock $(E8_DIR)/rtl.lock $(MAKE) --no-print-directory respin-rtl RESPIN_DIR=$(E8_DIR) RTL_ENGINES=8
+
+$(E8_TARGETS:%=e8-%): e8-rtl
+	$(MAKE) --no-print-directory $(@:e8-%=%) $(E8_VARS)
+
+e8-redo-%: e8-rtl
+	$(MAKE) --no-print-directory redo-$* $(E8_VARS)
+
+e8-floorplan-check:
+	python3 scripts/check_floorplan.py --floorplan $(E8_DIR)/flow/floorplan.def --placed $(E8_DIR)/flow/detail_place.def
+
+# the speed grade's whole sign-off and the checks beside it
+e8-signoff: e8-route
+	signoff run $(E8_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory e8-scan-sim e8-clock-report
+	python3 scripts/check_routed.py $(E8_DIR)/flow/final.txt
+
+e8-handoff: e8-route
+	$(call handoff_views,$(E8_DIR)/flow)
