@@ -244,14 +244,22 @@ def lef_files(settings):
     return files
 
 
-# The outline frozen with the RTL of commit e4285d1 (four engines): die and core in um. A netlist
-# that gives another outline at the starting utilization is a change after the freeze.
-FROZEN_RTL = "e4285d1"
-FROZEN_DIE = (4475.52, 1118.88)
-FROZEN_CORE = (4455.36, 1096.20)
+# The outline of each level, frozen from its synthesis: die and core in um, by engine count. A
+# netlist that gives another outline at the starting utilization is a change after the freeze.
+# Four engines: the base, frozen with the RTL of commit e4285d1. Eight engines: the speed grade,
+# frozen from its first synthesis (run synth-3).
+FROZEN = {
+    4: ("the RTL of e4285d1", (4475.52, 1118.88), (4455.36, 1096.20)),
+    8: ("the speed grade's synthesis synth-3", (4929.12, 1232.28), (4908.96, 1209.60)),
+}
 
 
 def check_outline(report, settings, floorplan, masters):
+    engines = len({path_index(name, r"u_engine[^./]*") for name in floorplan.components} - {-1})
+    if engines not in FROZEN:
+        report.check("outline frozen", False, f"{engines} engines, and no outline is frozen for that count")
+        return
+    frozen_from, frozen_die, frozen_core = FROZEN[engines]
     area = 0.0
     for master, _ in floorplan.components.values():
         area += masters[master].width * masters[master].height
@@ -268,11 +276,11 @@ def check_outline(report, settings, floorplan, masters):
 
     die = (dx1 - dx0, dy1 - dy0)
     core = (x1 - x0, y1 - y0)
-    frozen = all(abs(a - b) < 0.005 for a, b in zip(die + core, FROZEN_DIE + FROZEN_CORE))
+    frozen = all(abs(a - b) < 0.005 for a, b in zip(die + core, frozen_die + frozen_core))
     report.check("outline frozen", frozen,
-                 f"die {die[0]:.2f} x {die[1]:.2f} um, core {core[0]:.2f} x {core[1]:.2f} um"
-                 + ("" if frozen else f", frozen with the RTL of {FROZEN_RTL} at die {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um,"
-                    f" core {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um"))
+                 f"die {die[0]:.2f} x {die[1]:.2f} um, core {core[0]:.2f} x {core[1]:.2f} um, {engines} engines"
+                 + ("" if frozen else f", frozen from {frozen_from} at die {frozen_die[0]:.2f} x {frozen_die[1]:.2f} um,"
+                    f" core {frozen_core[0]:.2f} x {frozen_core[1]:.2f} um"))
 
 
 def check_macros(report, settings, design, masters):
@@ -342,6 +350,33 @@ def check_macros(report, settings, design, masters):
     # at four engines the two stacks of an engine stand in one column
     engines = {path_index(name, r"u_engine[^./]*") for name in design.components} - {-1}
     report.check("engine count", len(engines) in (4, 8), f"{len(engines)} engines")
+    if len(engines) == 8:
+        # the four stacks of a half alternate between the edges at one pitch, to within a site
+        for half, stacks_in_half in order.items():
+            positions = [x for _, x in sorted(stacks_in_half)]
+            steps = [b - a for a, b in zip(positions, positions[1:])]
+            even = len(steps) == 3 and max(steps) - min(steps) <= settings["track_pitch_x"] + TOLERANCE
+            report.check(f"stack pitch in the {half} half", even,
+                         "steps " + ", ".join(f"{step:.2f}" for step in steps) + " um")
+        # engine s serves survivor s and sits beside its stack: the median x of its placed cells
+        # lies within half a stack pitch of the stack's centre
+        stack_centre = {survivor: x + masters[settings["bank_master"]].width / 2
+                        for survivor, x in order["west"] + order["east"]}
+        centres = sorted(stack_centre.values())
+        pitch = min(b - a for a, b in zip(centres, centres[1:]))
+        cell_x = collections.defaultdict(list)
+        for name, (master, place) in design.components.items():
+            engine = path_index(name, r"u_engine[^./]*")
+            if engine >= 0 and place is not None and not masters[master].is_block:
+                cell_x[engine].append(place[1] + masters[master].width / 2)
+        for engine in range(8):
+            xs = sorted(cell_x.get(engine, []))
+            if not xs or engine not in stack_centre:
+                report.check(f"engine {engine} beside its stack", False, "no placed cells or no stack")
+                continue
+            median = xs[len(xs) // 2]
+            report.check(f"engine {engine} beside its stack", abs(median - stack_centre[engine]) <= pitch / 2,
+                         f"median x {median:.1f} um, stack centre {stack_centre[engine]:.1f} um, half pitch {pitch / 2:.1f} um")
     if len(engines) == 4:
         columns = dict(sorted(order["west"] + order["east"]))
         for engine in range(4):
