@@ -384,7 +384,7 @@ E8_VARS = FLOW_DIR=$(E8_DIR)/flow SYNTH_DIR=$(E8_DIR)/synth \
   SIGNOFF_CONFIG=$(E8_CONFIG) LEVEL_SUFFIX=_e8 SIM_BUILD=$(E8_DIR)/sim SIM_TESTS="$(RESPIN_TESTS)" \
   EQUIV_DIR=$(realpath build)/e8/synth/equiv EQUIV_LAYOUT_DIR=$(realpath build)/e8/equiv_layout \
   LAYOUT_NETLIST=$(E8_DIR)/flow/final.v
-E8_TARGETS := synth equiv floorplan place picture route route-picture clock-report scan-sim equiv-layout \
+E8_TARGETS := synth equiv floorplan place picture route route-picture clock-report scan-sim equiv-layout broadcast-slack \
   feed-points bench
 
 .PHONY: e8-rtl $(E8_TARGETS:%=e8-%) e8-signoff e8-handoff e8-floorplan-check
@@ -409,3 +409,45 @@ e8-signoff: e8-route
 
 e8-handoff: e8-route
 	$(call handoff_views,$(E8_DIR)/flow)
+
+# worst setup slack from the scheduler into each engine, on the routed and extracted layout
+.PHONY: broadcast-slack
+broadcast-slack: $(FLOW_DIR)/final.odb
+	$(PNR_RUN) scripts/broadcast_slack.tcl > $(FLOW_DIR)/broadcast_slack.log 2>&1 || { tail -20 $(FLOW_DIR)/broadcast_slack.log; exit 1; }
+	@cat $(FLOW_DIR)/broadcast_slack.txt
+
+# Sustained rate of the speed grade with one to four active bursts, input always valid and output always ready.
+# The bench prints a rate only in its runs one_burst, two_bursts and workload, so the three-burst case is played
+# as workload from a cases folder of its own. Its fourth burst stays open with an empty queue over the window,
+# which the bench counts as four open bursts while the scheduler finds three tags with samples.
+E8_RATES_DIR := $(E8_DIR)/rates
+E8_RATES_CASES ?= tests/cases
+E8_RATE_RUNS = 1:one_burst:$(E8_RATES_CASES) 2:two_bursts:$(E8_RATES_CASES) \
+  3:workload:$(E8_RATES_DIR)/three_bursts 4:workload:$(E8_RATES_CASES)
+
+.PHONY: e8-rates
+e8-rates:
+	@test -x $(E8_DIR)/sim/verilator/$(TB_TOP) || { echo "e8-rates: no eight-engine simulator binary, run make e8-bench"; exit 1; }
+	@mkdir -p $(E8_RATES_DIR)/logs $(E8_RATES_DIR)/three_bursts
+	@python3 model/make_cases.py --revision respin --output $(E8_RATES_DIR)/cases three_bursts
+	@ln -sfn ../cases/three_bursts $(E8_RATES_DIR)/three_bursts/workload
+	@failed=""; \
+	for run in $(E8_RATE_RUNS); do \
+	  IFS=: read -r bursts test cases <<< "$$run"; \
+	  log=$(E8_RATES_DIR)/logs/bursts_$$bursts.log; \
+	  $(E8_DIR)/sim/verilator/$(TB_TOP) +test=$$test +cases=$$cases +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  code=$$?; \
+	  line=$$(grep '^rate over samples' $$log | tail -1); \
+	  read -r _ _ _ first _ last rate _ <<< "$$line"; \
+	  reason=$$(grep -m1 '^BENCH FAIL' $$log); \
+	  [ -n "$$reason" ] || [ $$code -eq 0 ] || reason="exit code $$code"; \
+	  [ -n "$$reason" ] || [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || reason="no BENCH PASS"; \
+	  [ -n "$$reason" ] || [ -n "$$rate" ] || reason="no rate line"; \
+	  if [ -z "$$reason" ]; then \
+	    printf 'bursts %s: %s cycles per symbol, samples %s to %s of %s/%s\n' $$bursts $$rate $$first $${last%:} $$cases $$test; \
+	  else \
+	    printf 'bursts %s: FAIL, %s, see %s\n' $$bursts "$$reason" $$log; \
+	    failed="$$failed $$bursts"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "e8-rates: no rate for bursts$$failed"; exit 1; }
