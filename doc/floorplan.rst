@@ -102,6 +102,43 @@ survivors) and the south edge (odd survivors) on a pitch of (half width −
 596.48 um) / 3, the first flush with the core edge and the last against the
 centre column. Stacks of one edge are then two pitches apart.
 
+Speed grade
+-----------
+
+The eight-engine speed grade (level ``peridot_mlse_e8``) keeps the rule,
+the centre column, the pins and the pin order of the base, and takes its
+outline from its own synthesis (run synth-3 in ``runs/synthesis.rst``). Its
+outline is frozen there, and the floorplan check holds it to this table by
+the engine count that it finds in the netlist.
+
+=================== ==================
+                    speed grade
+=================== ==================
+cell area           2.225 mm2
+core                4908.96 x 1209.60
+die                 4929.12 x 1232.28
+die area            6.074 mm2
+utilization         59.93%
+half width          2054.48
+stack pitch         485.76 to 486.24
+gap between stacks  375.5 (same edge)
+middle band         674.48
+=================== ==================
+
+Each engine serves one survivor and sits in the middle band beside its own
+stack. The four stacks of a half alternate between the north edge (even
+survivors) and the south edge (odd survivors), so stacks on one edge are two
+pitches apart and the engine between two of them has the band to itself.
+Two engines to a column, as at four engines, would put cells on about 73%
+of the column's free rows, an estimate of the design review (E2), against
+the placer's density of 0.70.
+
+.. figure:: layout_placed_e8.png
+
+   Placed speed grade (run place-12). Stacks alternate north and south
+   along each half, with the sample buffer and traceback memory in the
+   centre column as in the base.
+
 Centre column
 -------------
 
@@ -254,7 +291,11 @@ pins                    on their edge and span, on the layers above
 layers                  no wire above TopMetal1, no signal wire above Metal5
 scan                    every flop a scan flop on a chain from ``scan_in[i]`` to
                         ``scan_out[i]``, each chain on one clock
-outline                 die and core as frozen (table above)
+outline                 die and core as frozen for the engine count found (tables
+                        above)
+eight engines           the four stacks of a half at one pitch, to within a site,
+                        and the median x of each engine's placed cells within half
+                        a pitch of its own stack's centre
 spares                  each kind (NAND, NOR, inverter, MUX, and a scan flop on
                         each of ``clk`` and ``apb_pclk``) within 150 um of every
                         instance, and 2% of the cell area or more

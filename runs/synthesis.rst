@@ -93,3 +93,54 @@ cycles per symbol x engines = 320 x 4 = 1,280.
 
 Before synth-2 the four-engine count was estimated at about 86,000 from the
 eight-engine netlist; the measured count is 0.9% below that estimate.
+
+Speed grade (synth-3)
+---------------------
+
+The eight-engine speed grade was synthesized from the frozen RTL with both
+respin changes applied and ``MLSE_ENGINES = 8`` (``make e8-synth`` at commit
+abc1588, slow corner, 8 threads, 1 minute 40 seconds). Figures are from
+``build/e8/synth/units.txt``.
+
+=========================== =========== ======= =========== ===========
+unit                        logic cells flops   buffers and area (um2)
+                                                ties
+=========================== =========== ======= =========== ===========
+each engine (8)             11,998 to   2,372   286 to 424  231,424 to
+                            12,211                          232,961
+each bank pair (8)          0           117     0           5,732
+``u_acs``                   5,560       1,130   291         104,533
+``u_reciprocal``            4,059       342     1           54,787
+``u_traceback``             1,042       349     131         26,329
+``u_scheduler``             821         294     76          21,777
+``u_read_bus``              0           384     0           19,245
+``u_input_buffer``          586         266     73          18,371
+``u_regs``                  0           249     0           12,198
+``u_apb_bridge``            0           77      0           3,772
+top and synchronizers       2,199       5       759         18,934
+whole block                 111,337     23,008  4,344       2,185,484
+=========================== =========== ======= =========== ===========
+
+The total is 138,689 standard cells, or 134,345 without buffers and ties,
+and 2.185 mm2 of standard cells without buffers and ties (2.225 mm2 with
+them) besides 1.334 mm2 of SRAM. The synthesis estimate after its own
+layout repair is +0.009 ns of setup slack, on ``old_metric_q`` to
+``path_metric_q`` in the add-compare-select as at four engines. Against the
+bounds that matter for the speed grade:
+
+======================================== ========== =========================
+bound                                    cells      synth-3 (138,689)
+======================================== ========== =========================
+plan, eight engines before the freeze    134,517    +4,172 (+3.1%); without
+(synth-1, without buffers and ties)                 buffers and ties 134,345,
+                                                    -172 (-0.1%)
+largest whole sign-off that fits this    150,000    11,311 (7.5%) below
+machine's memory
+size check of the limits (1.5 x 270,000) 405,000    266,311 below
+======================================== ========== =========================
+
+The count is below 150,000, so layout went ahead on this netlist. The
+size check alone would not have caught a count over the machine's limit.
+The routed layout holds more cells than the netlist (clock tree, repair and
+hold buffers, spares, ties and taps), which is recorded with the layout in
+``runs/speed_grade.rst``.
