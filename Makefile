@@ -18,6 +18,9 @@ export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_THREADS := $(TOOL_THREADS)
+# a level that keeps the pin order of this table places its pins from it
+PIN_ORDER ?=
+export FLOW_PIN_ORDER := $(PIN_ORDER)
 
 .PHONY: help
 help:
@@ -48,7 +51,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 floorplan_inputs := flow/floorplan.tcl $(SYNTH_NETLIST)
 macros_inputs := flow/macros.tcl $(FLOW_DIR)/floorplan.odb
-pins_inputs := flow/pins.tcl $(FLOW_DIR)/macros.odb
+pins_inputs := flow/pins.tcl $(FLOW_DIR)/macros.odb $(PIN_ORDER)
 scan_inputs := flow/scan.tcl flow/scan_swap.tcl $(FLOW_DIR)/pins.odb
 power_inputs := flow/power.tcl $(FLOW_DIR)/scan.odb
 global_place_inputs := flow/global_place.tcl $(FLOW_DIR)/power.odb $(FUNC_SDC)
@@ -216,7 +219,7 @@ signoff-early: $(FLOW_DIR)/detail_place.odb
 
 # continuous integration: two lanes side by side, the function checks and the layout flow with the checks
 # that read its result; every check runs, and the count of both lanes closes the output
-CI_FUNCTION := design bench8 survivors model
+CI_FUNCTION := design bench8 e8bench survivors model
 CI_LAYOUT := flow early floorplan-check routed-check equiv scan
 CI_AFTER_FLOW := early floorplan-check routed-check equiv scan
 CI_CHECKS := $(CI_FUNCTION) $(CI_LAYOUT)
@@ -254,6 +257,9 @@ ci-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-bench8: bench-e8
+
+# the speed grade's RTL and bench, all fourteen runs at eight engines
+ci-e8bench: e8-bench
 
 ci-survivors: survivor-sim
 
@@ -308,6 +314,11 @@ feed-points: $(FLOW_DIR)/final.def
 
 pin-order: $(FLOW_DIR)/final.def
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def doc/pin_order.csv
+
+# the routed pins in the committed order: edge, place along it, pin and layer
+.PHONY: pin-order-check
+pin-order-check: $(FLOW_DIR)/final.def
+	python3 scripts/pin_order.py $(FLOW_DIR)/final.def $(FLOW_DIR)/pin_order.csv --compare doc/pin_order.csv
 
 .PHONY: FORCE
 FORCE:
@@ -383,9 +394,9 @@ E8_VARS = FLOW_DIR=$(E8_DIR)/flow SYNTH_DIR=$(E8_DIR)/synth \
   RTL_FILES="$(RTL_FILES:rtl/%=$(E8_DIR)/rtl/%)" TB_FILES="$(TB_FILES:tb/%=$(E8_DIR)/tb/%)" \
   SIGNOFF_CONFIG=$(E8_CONFIG) LEVEL_SUFFIX=_e8 SIM_BUILD=$(E8_DIR)/sim SIM_TESTS="$(RESPIN_TESTS)" \
   EQUIV_DIR=$(realpath build)/e8/synth/equiv EQUIV_LAYOUT_DIR=$(realpath build)/e8/equiv_layout \
-  LAYOUT_NETLIST=$(E8_DIR)/flow/final.v
+  LAYOUT_NETLIST=$(E8_DIR)/flow/final.v PIN_ORDER=doc/pin_order.csv
 E8_TARGETS := synth equiv floorplan place picture route route-picture clock-report scan-sim equiv-layout broadcast-slack \
-  feed-points bench
+  feed-points bench pin-order-check
 
 .PHONY: e8-rtl $(E8_TARGETS:%=e8-%) e8-signoff e8-handoff e8-floorplan-check
 e8-rtl:
@@ -404,7 +415,7 @@ e8-floorplan-check:
 # the speed grade's whole sign-off and the checks beside it
 e8-signoff: e8-route
 	signoff run $(E8_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory e8-scan-sim e8-clock-report
+	$(MAKE) --no-print-directory e8-scan-sim e8-clock-report e8-pin-order-check e8-floorplan-check
 	python3 scripts/check_routed.py $(E8_DIR)/flow/final.txt
 
 e8-handoff: e8-route

@@ -6,6 +6,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("output")
+parser.add_argument("--compare", help="pin order to hold the result to: edge, index, pin and layer of every row")
 arguments = parser.parse_args()
 
 units = None
@@ -70,3 +71,19 @@ with open(arguments.output, "w") as handle:
         index[edge] = index.get(edge, -1) + 1
         handle.write("%s,%d,%s,%s,%.3f,%.3f\n" % (edge, index[edge], pin_name, layer, x, y))
 print("pin_order: %d pins, %s" % (len(rows), ", ".join("%s %d" % (edge, count + 1) for edge, count in index.items())))
+
+if arguments.compare:
+    def order_of(path):
+        with open(path) as handle:
+            lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+        return [tuple(line.split(",")[:4]) for line in lines[1:]]
+
+    expected = order_of(arguments.compare)
+    found = order_of(arguments.output)
+    differ = [(a, b) for a, b in zip(expected, found) if a != b]
+    if len(expected) != len(found) or differ:
+        for a, b in differ[:5]:
+            print("pin_order: %s expected, %s found" % (",".join(a), ",".join(b)))
+        sys.exit("pin_order: FAIL, %d of %d rows differ from %s (%d rows found)"
+                 % (len(differ) + abs(len(expected) - len(found)), len(expected), arguments.compare, len(found)))
+    print("pin_order: PASS, edge, index, pin and layer of all %d rows as in %s" % (len(found), arguments.compare))
