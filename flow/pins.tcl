@@ -36,7 +36,11 @@ if {$placed != $total} {
 # with the centre column, since the pin placer would choose another order for another die
 set pin_order [expr {[info exists ::env(FLOW_PIN_ORDER)] ? $::env(FLOW_PIN_ORDER) : ""}]
 if {$pin_order ne ""} {
-  lassign $pin_order_core_x base_x0 base_x1
+  # the base's core in x, on which the table was drawn, and the pin shape of the pin placer
+  set base_x0 10.08
+  set base_x1 4465.44
+  set pin_width 0.2
+  set pin_depth 0.72
   set base_column_x0 [snap [expr {($base_x0 + $base_x1) / 2.0 - $column_width / 2.0}] $track_pitch_x]
   set shift [expr {$column_x0 - $base_column_x0}]
   set die [$block getDieArea]

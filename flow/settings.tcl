@@ -32,11 +32,6 @@ set pin_layers_vertical {Metal2 Metal4}
 set north_ports {smp_*}
 set south_ports {dec_*}
 set west_ports {clk rst_n apb_* scan_*}
-set pin_width 0.2
-set pin_depth 0.72
-
-# core of the base in x, on which its pin order table was drawn
-set pin_order_core_x {10.08 4465.44}
 
 # power grid
 set rail_width 0.44
