@@ -364,3 +364,52 @@ candidates of each state in one cycle, the reciprocal window (latency of
 at most 44 cycles), the prefetch of ``v`` against the writes of ``u``, the
 scheduler's timing, the pin counts and the read-bus tracks across the
 middle band (576 nets against about 2,470 Metal3 and Metal5 tracks).
+
+Review of the speed grade
+-------------------------
+
+The plan of the eight-engine speed grade (``peridot_mlse_e8``) was read
+against the budgets of the machine, the outline goal and the floorplan that
+closed at eight engines before the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ``cells`` setting of 270,000 is no guard against the machine's
+       limit. The size check fails only above 405,000 cells, the 7 mm2
+       goal admits about 175,000, and a whole sign-off fits this machine
+       up to about 150,000.
+     - medium
+     - The synthesized count is recorded against the plan, the machine's
+       150,000 and the size check's bound before layout, and a count over
+       150,000 is acted on first.
+     - Run synth-3 in ``runs/synthesis.rst``: 138,689 cells, 7.5% under
+       150,000. The routed layout holds 171,237 (route-13,
+       ``runs/speed_grade.rst``), which the whole sign-off run must fit.
+   * - E2
+     - Two engines to a column would put those columns at about 73% of
+       their free rows against the placer's 0.70. The scheduler's
+       broadcast to eight engines spans the whole strip and read -0.28 ns
+       at sign-7 before its repair margin.
+     - medium
+     - The alternating arrangement that closed at route-8 and route-10,
+       each engine beside its own stack.
+     - Floorplan check at eight engines (stack pitch, each engine beside
+       its stack, 86 of 86 on place-13); route-13 with no gcell over
+       capacity at a stack mouth; ``make e8-broadcast-slack`` (+0.260 ns
+       at worst on route-13, +0.151 ns on route-12); sign-off slack and electrical checks
+       (slk-12).
+   * - E3
+     - The respin's runs ``known_data`` and ``recip_status`` had never run
+       at eight engines.
+     - low
+     - ``make e8-bench`` plays the patched RTL and bench at eight engines,
+       all fourteen runs, and CI runs it.
+     - Run e8-bench: 14 of 14 pass, ``FIGURE cycles_per_symbol 160.00``.

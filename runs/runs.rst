@@ -67,6 +67,13 @@ drc-x2   clean-3's GDS, extra rules  stopped, 4 h 15   --     --     --     --  
 hoff-1   clean-4's build             hand-off views    --     --     --     --       --  --
 rel-2    clean-4's build, 0d21638    release bars      +0.329 0      +0.081 --       0   2.173
 rrel-2   clean-4's respin, 0d21638   release bars      +0.328 0      +0.081 --       0   2.173
+synth-3  e8 RTL of abc1588          synthesis         +0.01  --     --     --       --  2.22
+e8-bench e8 RTL, bench patched      14 bench runs     --     --     --     --       --  --
+place-12 synth-3, flow of 7ed41aa   detailed place    +0.505 0      --     --       --  --
+route-12 place-12                   GDS               +0.087 0      +0.071 0        0   2.910
+slk-12   route-12, sign-off         slack, electrical +0.122 0      +0.067 --       --  --
+place-13 base pin order, 3b7b61e    detailed place    +0.497 0      --     --       --  --
+route-13 place-13                   GDS               +0.294 0      +0.100 0        0   2.929
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
@@ -75,4 +82,5 @@ markers in the sign-off rows. The n-well spacing fix is in ``drc_nwell.rst``. Ro
 and the engine count in ``synthesis.rst``, the mutation runs in
 ``mutants.rst``, the metal-only respin in ``respin.rst``, the four-engine layout and
 its sign-off in ``closure.rst``, and the release candidate, release bars and
-hand-off views in ``release.rst``.
+hand-off views in ``release.rst``, and the eight-engine speed grade (runs
+synth-3 onwards marked e8 or naming it) in ``speed_grade.rst``.

@@ -1,0 +1,97 @@
+Eight-engine speed grade
+========================
+
+The speed grade ``peridot_mlse_e8`` is the frozen RTL with both respin
+changes applied and ``MLSE_ENGINES = 8``, written to ``build/e8`` by ``make
+e8-rtl`` and laid out by the base's stage scripts and settings through
+``make e8-synth``, ``e8-place`` and ``e8-route``. Synthesis synth-3 is
+recorded in ``runs/synthesis.rst`` and the outline in ``doc/floorplan.rst``
+(section Speed grade).
+
+Bench (e8-bench, e8-rates)
+--------------------------
+
+``make e8-bench`` plays the twelve bench runs and the respin's two further
+runs (``known_data``, ``recip_status``) on the speed grade's RTL, with the
+bench patched as for the respin. All fourteen pass:
+
+.. code-block:: text
+
+   known_data     pass   2130 ms
+   recip_status   pass   9145 ms
+   FIGURE cycles_per_symbol 160.00
+   FIGURE engines 8
+
+The rates at one to four active bursts (480, 240, 160 and 160 cycles per
+symbol, run e8-rates) are given in the specification's section on the speed
+grade.
+
+Placement and routing
+---------------------
+
+============================ ========= ========= ========= =========
+figure                       place-12  route-12  place-13  route-13
+============================ ========= ========= ========= =========
+commit of the flow           7ed41aa   7ed41aa   3b7b61e   3b7b61e
+setup, slow (ns)             +0.505    +0.087    +0.497    +0.294
+hold, slow and fast (ns)     --        +0.071    --        +0.100
+gcell edges over adjusted    --        51        --        1
+capacity after repair
+router markers               --        0         --        0
+cells                        --        172,675   --        171,237
+cell area (mm2)              --        2.910     --        2.929
+pin order of the base        --        fails     --        passes
+============================ ========= ========= ========= =========
+
+Setup and hold are the flow's own timing on extracted wires for the routed
+columns. Every gcell edge over the adjusted capacity still had free tracks,
+so neither run had overflow. The cell count includes the clock tree, repair
+and hold buffers, spares, ties and taps, about 32,500 cells over the
+netlist of synth-3, and is above the 150,000 cells near which a whole
+sign-off fills this machine's memory.
+
+Route-12 placed the pins with the pin placer, which chose another order on
+the wider die: the pin order check failed on 165 of 179 rows of
+``doc/pin_order.csv``. The pins stage now places each pin of a level that
+keeps the base's order from that table, with the north and south pins moved
+by the shift of the centre column (226.56 um), and the west pins at the
+base's heights, which lie inside the taller middle band. Route-13 passes the
+check on all 179 rows. The base's pins stage, run again with the changed
+script, gives a database byte for byte that of clean-4, so the released
+layout is not changed by it.
+
+Route-12's 51 gcell edges over the adjusted capacity were all in the
+columns between the die edge and the outer stacks (x 0 to 14 um beside
+stack 0, x 4918 to 4929 um beside stack 7). Route-13 has one, at (2332.8,
+532.8) um in the centre column, and none at a stack mouth.
+
+Scheduler broadcast
+-------------------
+
+The scheduler's slot descriptor reaches all eight engines, the outer ones
+about 2.2 mm from the centre column. ``make e8-broadcast-slack`` reports the
+worst setup slack from the scheduler's registers into each engine on the
+extracted routed layout at the slow corner:
+
+======= ========== ========== ==============================================
+engine  route-12   route-13   worst path on route-13
+======= ========== ========== ==============================================
+0       +0.151     +0.260     ``desc_b_q[22]`` to a CMAC accumulator
+1       +0.384     +0.556     ``desc_u_q[77]`` to ``a_sum_q[23]``
+2       +0.499     +0.672     ``desc_u_q[74]`` to ``b_sum_q[16]``
+3       +0.499     +0.686     ``desc_u_q[74]`` to ``b_difference_q[18]``
+4       +0.432     +0.798     ``desc_b_q[32]`` to ``a_sum_q[23]``
+5       +0.733     +0.476     ``desc_b_q[36]`` to ``a_sum_q[14]``
+6       +0.262     +0.615     ``desc_u_q[77]`` to ``a_sum_q[18]``
+7       +0.159     +0.377     ``desc_u_q[56]`` to ``update_shift_q[0]``
+======= ========== ========== ==============================================
+
+The outer engines (0 and 7) are the tightest in both runs, and every engine
+has positive slack in both. Slacks in ns.
+
+Sign-off slack (slk-12)
+-----------------------
+
+``signoff run signoff/peridot_mlse_e8.toml --only slack,electrical -j 4`` on
+route-12 (19 minutes): slack 39 of 39 and electrical 19 of 19 passed, with
+setup +0.122 ns and hold +0.067 ns over every mode and corner.
