@@ -307,6 +307,13 @@ handoff-manifest:
 	python3 scripts/handoff_manifest.py --pins doc/pin_order.csv --rtl rtl/$(TOP).sv --package rtl/mlse_pkg.sv \
 	  --run "$(HANDOFF_RUN)" --out runs/handoff_manifest.txt base=$(FLOW_DIR)/handoff respin=$(RESPIN_FLOW_DIR)/handoff
 
+# the speed grade's views, against its own outline
+.PHONY: e8-handoff-manifest
+e8-handoff-manifest: e8-rtl
+	python3 scripts/handoff_manifest.py --pins doc/pin_order.csv --rtl $(E8_DIR)/rtl/$(TOP).sv \
+	  --package $(E8_DIR)/rtl/mlse_pkg.sv --engines 8 --run "$(HANDOFF_RUN)" --out runs/handoff_manifest_e8.txt \
+	  e8=$(E8_DIR)/flow/handoff
+
 # generated from the routed layout and committed: power feed points for sign-off, pin order
 .PHONY: feed-points pin-order
 feed-points: $(FLOW_DIR)/final.def

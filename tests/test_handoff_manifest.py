@@ -8,7 +8,9 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "scripts"))
-from check_floorplan import FROZEN_DIE  # noqa: E402
+from check_floorplan import FROZEN  # noqa: E402
+
+FROZEN_DIE = FROZEN[4][1]
 
 PACKAGE = "package p;\n  localparam int WIDTH = 2;\nendpackage\n"
 RTL = """module top
@@ -52,7 +54,7 @@ GOOD_LEF = [("clk", "INPUT"), ("data[0]", "INPUT"), ("data[1]", "INPUT"), ("read
 GOOD_LIB = {"clk": "input", "data": "input", "ready": "output"}
 
 
-def run(tmp_path, lef_pins=GOOD_LEF, lib_directions=GOOD_LIB, size=FROZEN_DIE, corners=3):
+def run(tmp_path, lef_pins=GOOD_LEF, lib_directions=GOOD_LIB, size=FROZEN_DIE, corners=3, engines=4):
     (tmp_path / "p.sv").write_text(PACKAGE)
     (tmp_path / "top.sv").write_text(RTL)
     (tmp_path / "pins.csv").write_text(PINS)
@@ -65,7 +67,7 @@ def run(tmp_path, lef_pins=GOOD_LEF, lib_directions=GOOD_LIB, size=FROZEN_DIE, c
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "handoff_manifest.py"), "--pins", str(tmp_path / "pins.csv"),
          "--rtl", str(tmp_path / "top.sv"), "--package", str(tmp_path / "p.sv"), "--out",
-         str(tmp_path / "manifest.txt"), f"base={views}"],
+         str(tmp_path / "manifest.txt"), "--engines", str(engines), f"base={views}"],
         capture_output=True, text=True)
     return result
 
@@ -92,3 +94,10 @@ def test_views_that_differ_fail(tmp_path, case):
     result = run(tmp_path, **arguments)
     assert result.returncode == 1, result.stdout
     assert "HANDOFF MANIFEST FAIL" in result.stdout
+
+
+def test_speed_grade_outline(tmp_path):
+    (tmp_path / "own").mkdir()
+    (tmp_path / "base").mkdir()
+    assert run(tmp_path / "own", size=FROZEN[8][1], engines=8).returncode == 0
+    assert run(tmp_path / "base", size=FROZEN_DIE, engines=8).returncode == 1
