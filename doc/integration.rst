@@ -231,3 +231,36 @@ pin order                                       route-11, ``make pin-order``
 Not run: a chip-level timing run with these views, a chip-level IR run with
 the chip's real TopMetal2 grid. The kit's extra DRC rules are left out of
 sign-off at this size; run drc-x2 is recorded in ``runs/release.rst``.
+
+Eight-engine speed grade
+------------------------
+
+The speed grade ``peridot_mlse_e8`` is a separate block with the same ports,
+registers, clocks, budgets and top-cell name as the base. A chip uses
+either the base or the speed grade, since both GDS files name their top
+cell ``peridot_mlse``. It equalizes a burst symbol in 160 cycles with eight
+engines (781,250 symbols/s at 125 MHz), and holds both changes of the
+respin as logic.
+
+====================== ========================================= ==========
+item                   speed grade                               run
+====================== ========================================= ==========
+die                    4929.12 x 1232.28 um, 6.074 mm2            synth-3
+north pins             42, x 2065.44 to 2678.88 um                route-13
+south pins             34, x 2077.92 to 2206.56 um                route-13
+west pins              103, y 289.38 to 829.50 um                 route-13
+scan chains            seven of 3,320 or 3,321 on ``clk``, one   route-13
+                       of 396 on ``apb_pclk``
+feed points            391 VDD, 390 VSS                           route-13
+``clk`` insertion      3.531 ns slow, 1.564 ns fast (mean)        route-13
+``clk`` skew, ports    0.133 ns slow, 0.063 ns fast               route-13
+====================== ========================================= ==========
+
+The pins keep the base's order, edge and layers (``doc/pin_order.csv``).
+The north and south pins are moved east with the centre column by 226.56
+um, and the west pins keep the base's heights, inside the taller middle
+band. ``make e8-pin-order-check`` holds the routed layout to that order.
+The feed points are written to ``signoff/peridot_mlse_e8.power.toml`` by
+the same script at the same chip pitch. The hand-off views are made by
+``make e8-handoff`` and listed, with the same pin and outline check, in
+``runs/handoff_manifest_e8.txt`` (run hoff-e8).

@@ -95,3 +95,83 @@ Sign-off slack (slk-12)
 ``signoff run signoff/peridot_mlse_e8.toml --only slack,electrical -j 4`` on
 route-12 (19 minutes): slack 39 of 39 and electrical 19 of 19 passed, with
 setup +0.122 ns and hold +0.067 ns over every mode and corner.
+
+Whole sign-off (esign-1)
+------------------------
+
+``signoff run signoff/peridot_mlse_e8.toml -j 6`` on route-13, at commit
+2cf71a3 with the speed grade's RTL and bench as ``make e8-rtl`` writes them,
+took 1 hour 40 minutes beside the extra-rule DRC run drc-x3. Every check
+passed but the record, which failed because ``runs/signoff.csv`` held no row
+for the speed grade yet:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  placement    3 of 3 items passed, 142 s
+   PASS  bench        16 of 16 items passed, 159 s
+   PASS  structure    7 of 7 items passed, 174 s
+   PASS  antenna      1 of 1 items passed, 390 s
+   PASS  grid         7 of 7 items passed, 426 s
+   PASS  crossings    8 of 8 items passed, 522 s
+   PASS  coverage     3 of 3 items passed, 548 s
+   PASS  equiv        6 of 6 items passed, 705 s
+   PASS  electrical   19 of 19 items passed, 1384 s
+   PASS  parasitics   3 of 3 items passed, 1389 s
+   PASS  slack        39 of 39 items passed, 1431 s
+   PASS  corners      12 of 12 items passed, 1433 s
+   PASS  lvs          12 of 12 items passed, 3070 s
+   PASS  macros       15 of 15 items passed, 3282 s
+   PASS  routing      6 of 6 items passed, 3797 s
+   PASS  drc          3 of 3 items passed, 3922 s
+   PASS  rtl          7 of 7 items passed, 4119 s
+   PASS  power        4 of 4 items passed, 4125 s
+   PASS  exceptions   3 of 3 items passed, 4157 s
+   PASS  constrained  19 of 19 items passed, 4158 s
+   PASS  clocks       16 of 16 items passed, 4159 s
+   PASS  sdc          23 of 23 items passed, 4159 s
+   PASS  ir           2 of 2 items passed, 5422 s
+   PASS  gatesim      24 of 24 items passed, 5740 s
+   PASS  mutants      2 of 2 items passed, 5952 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF FAIL peridot_mlse_e8 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+========================================= =======================================
+figure                                    esign-1
+========================================= =======================================
+setup slack, every mode and corner        +0.308 ns (39 of 39)
+hold slack                                +0.076 ns
+static IR drop                            0.066% (0.79 mV) VDD, 0.072% (0.86 mV)
+                                          VSS, from 391 and 390 feed points
+power, workload run, typical corner       223.0 mW
+coverage, every bench run                 99.5% lines, 97.5% branches
+mutants, every bench run                  26 of 30 (86.7%), control 18 of 20
+mutants, the design's own bench alone     25 of 30 (83.3%), which binds at a
+                                          release
+gate-level simulation                     24 of 24
+cells in synthesis (size check)           134,345 of 270,000
+========================================= =======================================
+
+The mutation check drew its own 50 mutants at eight engines. Three of the
+four survivors over all modules are those of the base, argued in
+``runs/mutants.rst`` to change no output: ``u_acs.symbol_valid_q`` never
+reset, bank A's memory enable of survivor 0 stuck at 1, and
+``u_acs.path_metric_q[320]`` inverted. The fourth, engine 2's
+``u_cmac.saturated_q`` stuck at 0, does change an output. At four engines the
+bench's clamp cases clamp on the two survivors of one engine, so each
+engine's flag shows alone in STATUS.DATA_SATURATED; at eight engines the
+case for survivors 2 and 3 clamps in engines 2 and 3 at once, and engine
+3's flag hides engine 2's. That survivor needs a better test in an extra
+bench, which counts for the mutant check but not at the release bars, so
+the release bars would still read 25 of 30 on the design's own bench. The
+two control survivors (engine 5's ``e_read`` window bound and engine 2's
+``p_read``) were not examined in this run.
+
+The RTL check rests 1,451 of 73,094 compare points on 20,000 random cycles
+rather than a proof, against 490 of 61,949 on the base.

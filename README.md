@@ -22,6 +22,11 @@ route-11), the respin (the same as eco-2) and ran both revisions' whole
 sign-off with their scan shift, survivor and routed checks
 (`runs/release.rst`).
 
+The eight-engine speed grade `peridot_mlse_e8` is laid out at full size on
+its own outline and has had its first whole sign-off run, in which every
+check passed but the record; its section below says what is closed and
+what is open.
+
 ## Targets and results
 
 Both revisions share the outline, the placement and every mask below
@@ -128,6 +133,55 @@ Neither revision reads `SIGNOFF PASS`: the mutant score is below its bar
 on both, and the only thing that could close it, a proof that the five
 survivors are equivalent, is what the sign-off's check does not finish.
 
+## Eight-engine speed grade, `peridot_mlse_e8` (in progress)
+
+The speed grade is the frozen RTL with both respin changes applied as logic
+and eight engines: a burst symbol in 160 cycles, 781,250 symbols/s at
+125 MHz. `make e8-rtl` writes its RTL and bench to `build/e8`, and the
+base's stage scripts lay it out on its own outline (`make e8-synth`,
+`e8-place`, `e8-route`); `rtl/` and `tb/` are untouched, and `make signoff`
+still judges only the base and the respin. Figures come from runs synth-3,
+route-13 (flow of commit 3b7b61e) and the whole sign-off run esign-1 on
+route-13 (commit 2cf71a3), recorded in `runs/speed_grade.rst`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput | at most 160 cycles per symbol, exactly 8 engines | 160 x 8 = 1,280; 480, 240, 160, 160 at 1 to 4 bursts | esign-1 `bench`, `goals`; e8-bench, e8-rates |
+| cells | 270,000 setting; sign-off fits this machine to about 150,000 | 134,345 synthesized (138,689 with buffers and ties), 171,237 routed | synth-3, route-13 |
+| die area | at most 7 mm2, 4:1, 60% starting utilization | 4929.12 x 1232.28 um, 6.074 mm2, 59.93% | synth-3, esign-1 `goals` |
+| floorplan | stacks alternating north and south at one pitch, each engine beside its stack, base pin order | floorplan check 86 of 86, pin order 179 of 179 | place-13, route-13 |
+| core clock, 125 MHz | no negative slack, every mode and corner | setup +0.308 ns, hold +0.076 ns (39 of 39) | esign-1 `slack` |
+| scheduler broadcast | positive slack into every engine | +0.260 ns at worst (engine 0) | route-13 `make e8-broadcast-slack` |
+| static IR drop | 3% per rail | 0.066% VDD, 0.072% VSS | esign-1 `ir` |
+| power | -- | 223.0 mW (workload, typical) | esign-1 `power` |
+| DRC (without the extra rules), LVS, routing, antennas | clean | pass | esign-1 |
+| gate-level simulation, equivalence, crossings | pass | 24 of 24, pass, 8 of 8 | esign-1 |
+| coverage | 90% | 99.5% lines, 97.5% branches | esign-1 `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the respin's two runs, 25 of 30 on the design's own bench (which binds at a release); control 18 of 20 | esign-1 `mutants` |
+| scan | every flop on 8 chains | 23,642 flops, SCAN SHIFT PASS | route-13 `make e8-scan-sim` |
+| spares | 2% of cell area, each kind within 150 um | 2.23%, worst 123.1 um routed | route-13 routed check |
+| hand-off views | LEF, Liberty for 3 corners, GDS, netlist, SPEF, SDC | manifest PASS, 179 pins, LEF = outline | hoff-e8, `runs/handoff_manifest_e8.txt` |
+
+**Closed:** synthesis and sizing, the outline (frozen in the floorplan
+check), the floorplan, placement, routing, scan, spares, hand-off views and
+every sign-off check of esign-1 but the record.
+
+**Open:**
+
+- **Record.** esign-1 read `SIGNOFF FAIL` on the record alone, since
+  `runs/signoff.csv` had no row for the speed grade. The figures are being
+  written with `--record`; no whole run without `--record` has yet read
+  `SIGNOFF PASS`.
+- **Mutant survivor with an observable effect.** Engine 2's saturation
+  flag stuck at 0 survives at eight engines, because the bench's clamp case
+  for survivors 2 and 3 clamps in two engines at once. It needs a better
+  test in an extra bench. At the release bars only the design's own bench
+  counts, where the score is 25 of 30 (83.3%), so `--release` would fail on
+  the mutant item as on the base.
+- **Not run:** `--release` on the speed grade, the extra DRC rules on its
+  GDS (they have no verdict on the base yet, see below), and a clean-checkout
+  run of `make e8-signoff`.
+
 ## Running it
 
 The project needs the installed `signoff` command (the sign-off), the
@@ -139,7 +193,7 @@ generated file.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side: bench, the survivor check and model self-tests; synthesis, the layout flow through detailed routing, early sign-off, equivalence, scan shift and the floorplan and routed checks |
+| `make ci` | the test command, in two lanes side by side: bench, the speed grade's bench, the survivor check and model self-tests; synthesis, the layout flow through detailed routing, early sign-off, equivalence, scan shift and the floorplan and routed checks |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make synth` | synthesis at full size |
 | `make place`, `make route` | the layout stages, each rerun only when its inputs change |
@@ -149,6 +203,11 @@ generated file.
 | `make respin` | the metal-only respin of the routed base, its GDS and the XOR below Metal1 |
 | `make respin-stops` | the respin script's two stops, each on a scratch copy of the routed base that holds the name it stops on |
 | `make handoff-manifest` | `runs/handoff_manifest.txt` from both revisions' views: sizes, SHA-256, pins and outline checked |
+| `make e8-bench` | the speed grade's RTL and bench at eight engines, all fourteen runs |
+| `make e8-synth`, `make e8-place`, `make e8-route` | the speed grade's synthesis and layout in `build/e8` |
+| `make e8-signoff` | the speed grade's whole sign-off with its scan shift, clock, pin order, floorplan and routed checks |
+| `make e8-handoff`, `make e8-handoff-manifest` | the speed grade's hand-off views and `runs/handoff_manifest_e8.txt` |
+| `make e8-rates`, `make e8-broadcast-slack` | the speed grade's rates at one to four bursts, and the scheduler's slack into each engine |
 
 ## Documents
 
