@@ -74,6 +74,9 @@ route-12 place-12                   GDS               +0.087 0      +0.071 0    
 slk-12   route-12, sign-off         slack, electrical +0.122 0      +0.067 --       --  --
 place-13 base pin order, 3b7b61e    detailed place    +0.497 0      --     --       --  --
 route-13 place-13                   GDS               +0.294 0      +0.100 0        0   2.929
+e8-rates e8 bench binary            rates, 1-4 bursts --     --     --     --       --  --
+esign-1  route-13, at 2cf71a3       whole run, e8     +0.308 0      +0.076 --       0   2.929
+hoff-e8  route-13                   hand-off views    --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
