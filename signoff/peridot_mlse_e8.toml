@@ -92,3 +92,14 @@ files = [
   "build/e8/tb/peridot_mlse_tb.sv",
 ]
 plusargs = ["+test=known_data", "+test=recip_status"]
+
+# single-survivor clamp sets at eight engines (tests/cases_e8, made by model/make_cases.py --eight-engines):
+# each engine's saturation flag is seen raised by a clamp of its own survivor
+[[extra_bench]]
+top = "peridot_mlse_tb"
+files = [
+  "build/e8/tb/peridot_mlse_tb_port_check.sv",
+  "build/e8/tb/peridot_mlse_tb_apb_check.sv",
+  "build/e8/tb/peridot_mlse_tb.sv",
+]
+plusargs = ["+test=sequence +cases=tests/cases_e8/even", "+test=sequence +cases=tests/cases_e8/odd"]
