@@ -190,3 +190,22 @@ This is a simulation over the bench's stimulus and three reset placements,
 not a proof: it shows that no output moves in these runs, and that the
 arguments above hold in them. It does not replace the check's proofs, the
 mutant item stays open, and the sign-off's score stays 25 of 30.
+
+Retry with ten times the time-out (mut-14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``tool:`` row was tried again at commit cb5fc2f with sign-off 1.6d:
+``signoff run --only lock,design,bench,coverage,mutants -j 2`` with a scratch
+copy of the base configuration (not committed) that adds ``patience = 10``,
+on an empty output folder (1,070 s for the mutant check, beside the speed
+grade's sign-off esign-2 and the extra-rule DRC run drc-x4). It gave the
+verdicts of mut-12p and mut-13:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1070 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+The same five survivors (2, 14, 15, 21 and 24) stay undecided with ten
+times the time-out, and control logic reads 17 of 20 caught (one other
+proved equivalent; survivors 93, 95 and 100). The row stays open.

@@ -184,3 +184,16 @@ the deck's 3071), a 20 um enlargement of every n-tie inside NWell in
 wrote is
 not a result: DRC with the extra rules stays open, and the sign-off at
 release leaves them out above 10,000 cells.
+
+Extra DRC rules (drc-x3)
+------------------------
+
+A third attempt, ``signoff run --only drc -j 2`` with a scratch copy of the
+base configuration (not committed) that sets ``extra_rules = true`` and
+``patience = 20``, on the same base GDS (SHA-256 e2827965...), started at
+17:57 on 2026-12-23 beside the speed grade's layout and sign-off runs. Its
+front-end, back-end and well decks ended with no marker by about 19:05; the
+extra deck was still running at 23:03, after about 5 hours, when its last
+progress was read. The machine was then shut down, and the run's folder and
+log did not survive, so neither its verdict nor how far into the deck it
+had gone is known. It is no result.

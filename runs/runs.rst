@@ -73,10 +73,15 @@ place-12 synth-3, flow of 7ed41aa   detailed place    +0.505 0      --     --   
 route-12 place-12                   GDS               +0.087 0      +0.071 0        0   2.910
 slk-12   route-12, sign-off         slack, electrical +0.122 0      +0.067 --       --  --
 place-13 base pin order, 3b7b61e    detailed place    +0.497 0      --     --       --  --
-route-13 place-13                   GDS               +0.294 0      +0.100 0        0   2.929
+route-13 place-13                   GDS               +0.260 0      +0.076 0        0   2.929
 e8-rates e8 bench binary            rates, 1-4 bursts --     --     --     --       --  --
 esign-1  route-13, at 2cf71a3       whole run, e8     +0.308 0      +0.076 --       0   2.929
 hoff-e8  route-13                   hand-off views    --     --     --     --       --  --
+erec-1   route-13, at d60427e       record, e8 groups +0.308 0      +0.076 --       --  2.929
+drc-x3   clean-4's GDS, extra rules  lost, over 5 h    --     --     --     --       --  --
+rb-base  empty build, 7d6a33e        GDS, = clean-4    +0.233 0      +0.088 0        0   2.173
+rb-e8    empty build, 7d6a33e        GDS, = route-13   +0.260 0      +0.076 0        0   2.929
+mut-14   base, cb5fc2f, patience 10  mutants only      --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -33,8 +33,8 @@ Placement and routing
 figure                       place-12  route-12  place-13  route-13
 ============================ ========= ========= ========= =========
 commit of the flow           7ed41aa   7ed41aa   3b7b61e   3b7b61e
-setup, slow (ns)             +0.505    +0.087    +0.497    +0.294
-hold, slow and fast (ns)     --        +0.071    --        +0.100
+setup, slow (ns)             +0.505    +0.087    +0.497    +0.260
+hold, slow and fast (ns)     --        +0.071    --        +0.076
 gcell edges over adjusted    --        51        --        1
 capacity after repair
 router markers               --        0         --        0
@@ -44,7 +44,12 @@ pin order of the base        --        fails     --        passes
 ============================ ========= ========= ========= =========
 
 Setup and hold are the flow's own timing on extracted wires for the routed
-columns. Every gcell edge over the adjusted capacity still had free tracks,
+columns, after the ECO stage (``final.txt``). Route-13's column first read
++0.294 and +0.100 ns here, which are its global-route figures
+(``global_route.txt``), not the routed ones; run rb-e8 (below) rebuilt
+route-13 byte for byte and its ``final.txt`` reads +0.260 and +0.076 ns, the
+figures above. Route-12's figures could not be read again, since its layout
+is not on this machine. Every gcell edge over the adjusted capacity still had free tracks,
 so neither run had overflow. The cell count includes the clock tree, repair
 and hold buffers, spares, ties and taps, about 32,500 cells over the
 netlist of synth-3, and is above the 150,000 cells near which a whole
@@ -209,3 +214,29 @@ that holds that engine's survivor failed, at that survivor's case. The two
 runs are meant for the sign-off configuration as an extra bench, which the
 mutation check counts and the release bars do not; the mutation check has
 not yet run with them.
+
+Rebuild from an empty build folder (rb-base, rb-e8)
+---------------------------------------------------
+
+On 2026-12-24 the build folder was empty. ``make route`` and ``make
+e8-route`` were run side by side at commit 7d6a33e (8 threads each) and
+rebuilt both levels from committed files: synthesis, every layout stage and
+the GDS.
+
+=========================== ======================= =======================
+figure                      rb-base                 rb-e8
+=========================== ======================= =======================
+layout stages               215 s                   204 s
+setup, slow (ns)            +0.233                  +0.260
+hold, slow and fast (ns)    +0.088                  +0.076
+cells                       116,183                 171,237
+router markers, antennas    0, 0                    0, 0
+GDS SHA-256                 e2827965...             bc4d639f...
+same GDS as                 clean-4 (release 1.0)   route-13 (hand-off
+                                                    manifest of hoff-e8)
+=========================== ======================= =======================
+
+The base's GDS is byte for byte the one that clean-4 streamed, so the
+changes made for the speed grade (the Makefile, the pins stage, the
+floorplan check) leave release 1.0's layout as it was. The speed grade's
+GDS is byte for byte route-13's.
