@@ -30,6 +30,7 @@ peridot_mlse_e8,power_mw,223.035
 peridot_mlse_e8,setup_slack_ns,0.308474
 peridot_mlse_e8,symbol_cycles_times_engines,1280
 peridot_mlse_e8,synth_cells,138689
+peridot_mlse_e8,timed_endpoints,100050
 peridot_mlse_e8,wire_length_um,1.03569e+07
 peridot_mlse_respin,bench_cycles_per_symbol,320
 peridot_mlse_respin,bench_engines,4
