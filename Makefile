@@ -44,6 +44,7 @@ help:
 	@echo "make redo-STAGE  run one stage again, such as redo-pins or redo-cts"
 	@echo "make e8-TARGET   TARGET on the eight-engine speed grade, such as e8-synth, e8-place, e8-route or e8-bench"
 	@echo "make e8-signoff  the speed grade's whole sign-off (make signoff judges the base and the respin only)"
+	@echo "make drc-extra   the drc check with the kit's extra rules on the base (e8-drc-extra on the speed grade)"
 
 # layout stages, each reading the database of the one before
 STAGES := floorplan macros pins scan power global_place stitch detail_place cts global_route detail_route eco_timing
@@ -216,6 +217,18 @@ signoff: $(FLOW_DIR)/final.gds
 
 signoff-early: $(FLOW_DIR)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
+
+# The kit's extra DRC rules, which the sign-off leaves out above 10,000 cells at a release: a copy of the
+# level's configuration with them switched on, judged on the drc check alone (about 90 minutes on the base).
+DRC_EXTRA_DIR = build/drc_extra$(LEVEL_SUFFIX)
+.PHONY: drc-extra
+drc-extra: $(FLOW_DIR)/final.gds
+	@mkdir -p $(DRC_EXTRA_DIR)
+	{ echo 'name = "$(basename $(notdir $(SIGNOFF_CONFIG)))_extra_drc"'; echo 'patience = 40'; \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(DRC_EXTRA_DIR)/config.toml
+	@grep -qx 'extra_rules = true' $(DRC_EXTRA_DIR)/config.toml \
+	  || { echo "drc-extra: $(SIGNOFF_CONFIG) holds no extra_rules setting to switch on"; exit 1; }
+	signoff run $(DRC_EXTRA_DIR)/config.toml --only drc -j 3 -D layout=$(FLOW_DIR) --out $(DRC_EXTRA_DIR)/signoff
 
 # continuous integration: two lanes side by side, the function checks and the layout flow with the checks
 # that read its result; every check runs, and the count of both lanes closes the output
@@ -403,7 +416,7 @@ E8_VARS = FLOW_DIR=$(E8_DIR)/flow SYNTH_DIR=$(E8_DIR)/synth \
   EQUIV_DIR=$(realpath build)/e8/synth/equiv EQUIV_LAYOUT_DIR=$(realpath build)/e8/equiv_layout \
   LAYOUT_NETLIST=$(E8_DIR)/flow/final.v PIN_ORDER=doc/pin_order.csv
 E8_TARGETS := synth equiv floorplan place picture route route-picture clock-report scan-sim equiv-layout broadcast-slack \
-  feed-points bench pin-order-check
+  feed-points bench pin-order-check drc-extra
 
 .PHONY: e8-rtl $(E8_TARGETS:%=e8-%) e8-signoff e8-handoff e8-floorplan-check
 e8-rtl:
