@@ -13,6 +13,8 @@ survivors because its proofs do not finish on this design.
 
     python3 scripts/survivor_sim/run.py                  the five survivors
     python3 scripts/survivor_sim/run.py --mutants c03    a caught mutant: must FAIL
+    python3 scripts/survivor_sim/run.py --mutants k93,k95,k100    the control draw's survivors of mut-14
+    python3 scripts/survivor_sim/run.py --design build/e8/design.json --mutants e93,e96    those of the speed grade
     python3 scripts/survivor_sim/run.py --design build/respin/design.json --out build/respin/survivor_sim
 """
 
@@ -67,6 +69,22 @@ class Mutant:
         self.witness = witness  # a signal below dut that the mutant changes; logged to show that it acts
         self.edits = edits  # (file under rtl/, old text, new text); the old text must occur exactly once
 
+
+# The bank pairs' assertion that a bank never reads and writes in one cycle stops the run at the first such
+# cycle. The sign-off's mutant runs are built without assertions, so for a mutant that adds reads the collisions
+# are counted instead and the outputs are compared over the whole run.
+BANK_COLLISIONS = (
+    "mlse_bank_pair.sv",
+    "  // checks\n  always_ff @(posedge clk) begin\n    if (rst_n) begin\n"
+    "      bank_read_write_apart: assert (!(read_enable_q && write_enable_q && read_set_q == write_set_q));\n"
+    "    end\n  end\n",
+    "  // checks\n  int collisions = 0;\n"
+    "  always @(posedge clk) if (rst_n && read_enable_q && write_enable_q && read_set_q == write_set_q) collisions++;\n"
+    '  final if (collisions != 0) $display("MUTANT COLLISIONS %0d %m", collisions);\n')
+
+# extra benches of signoff/peridot_mlse_e8.toml
+SPEED_GRADE_RUNS = ["+test=known_data", "+test=recip_status",
+                    "+test=sequence +cases=tests/cases_e8/even", "+test=sequence +cases=tests/cases_e8/odd"]
 
 # Each change repeats a line of the sign-off's mutants.csv (draw of seed 0 on the RTL of the freeze).
 MUTANTS = [
@@ -135,6 +153,88 @@ MUTANTS = [
           "  always_ff @(posedge clk) begin\n    path_metric_stored <= path_metric_q;\n"
           "    for (int j = 0; j < STATES; j++) begin\n      if (select_q[j]) begin\n"
           "        path_metric_stored[desc_b.tag][j] <= selected_metric;\n")]),
+    # control draw of mut-14: not part of the default run
+    Mutant(
+        "k93", "control #93",
+        "rtl/mlse_engine.sv:949: g_engine[2].u_engine.p_read stuck at 1 in "
+        "'read_enable_next = desc_u.busy & ~desc_u.first;', in the logic of g_engine[2].u_engine.read_enable_next",
+        "g_engine[2].u_engine.read_enable",
+        [("mlse_engine.sv",
+          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n",
+          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n" + flag("g_engine[2].u_engine")),
+         ("mlse_engine.sv",
+          "    end else if (p_read) begin\n",
+          "    end else if (p_read || mutant_on) begin\n")]),
+    # the netlist's cell is the lower bound of the second survivor's window (issue_q >= 123), so the
+    # window becomes issue_q <= PI_SECOND + 58
+    Mutant(
+        "k95", "control #95",
+        "rtl/mlse_engine.sv:105: 'int'(cycle) >= first' stuck at 1, in the logic of g_engine[0].u_engine.pi_command_window",
+        "g_engine[0].u_engine.read_enable",
+        [("mlse_engine.sv",
+          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n",
+          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n" + flag("g_engine[0].u_engine")),
+         ("mlse_engine.sv",
+          "  assign pi_command_window = in_phase(issue_q, PI_FIRST - 5, PI_SECOND - 5, 64);\n",
+          "  assign pi_command_window = in_phase(issue_q, PI_FIRST - 5, PI_SECOND - 5, 64)\n"
+          "                           || (mutant_on && PAIRED != 0 && int'(issue_q) <= PI_SECOND + 58);\n")]),
+    # only update_shift_q takes the stuck condition; the other update registers keep theirs
+    Mutant(
+        "k100", "control #100",
+        "rtl/mlse_engine.sv:896: 'issue_q == 9'(K_FIRST + 12)' stuck at 1 as the condition of "
+        "'end else if (issue_q == 9'(K_FIRST + 12)) begin', in the logic of g_engine[0].u_engine.update_shift_q",
+        "g_engine[0].u_engine.update_shift_q",
+        [("mlse_engine.sv",
+          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n",
+          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n" + flag("g_engine[0].u_engine")),
+         ("mlse_engine.sv",
+          "    end else if (issue_q == 9'(K_FIRST + 12)) begin\n"
+          "      update_busy_q  <= desc_u.busy;\n"
+          "      update_tag_q   <= desc_u.tag;\n"
+          "      update_set_q   <= ~desc_u.position[0];\n"
+          "      update_shift_q <= desc_u.shift;\n"
+          "    end else if (issue_q == 9'(WRAPPED_WRITES != 0 ? WRAPPED_WRITES - 1 : WRITE_LAST)) begin\n"
+          "      update_busy_q <= 1'b0;\n"
+          "    end\n",
+          "    end else begin\n"
+          "      if (issue_q == 9'(K_FIRST + 12)) begin\n"
+          "        update_busy_q <= desc_u.busy;\n"
+          "        update_tag_q  <= desc_u.tag;\n"
+          "        update_set_q  <= ~desc_u.position[0];\n"
+          "      end else if (issue_q == 9'(WRAPPED_WRITES != 0 ? WRAPPED_WRITES - 1 : WRITE_LAST)) begin\n"
+          "        update_busy_q <= 1'b0;\n"
+          "      end\n"
+          "      if (issue_q == 9'(K_FIRST + 12) || mutant_on) begin\n"
+          "        update_shift_q <= desc_u.shift;\n"
+          "      end\n"
+          "    end\n")]),
+    # control draw of the speed grade (--design build/e8/design.json), with the extra benches of its sign-off
+    Mutant(
+        "e93", "control #93",
+        "rtl/mlse_engine.sv:105: 'int'(cycle) >= first' stuck at 1, in the logic of g_engine[5].u_engine.e_read",
+        "g_engine[5].u_engine.read_enable",
+        [("mlse_engine.sv",
+          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n",
+          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n" + flag("g_engine[5].u_engine")),
+         ("mlse_engine.sv",
+          "  assign e_read          = in_phase(issue_q, E_FIRST - 5, E_SECOND - 5, 8);\n",
+          "  assign e_read          = in_phase(issue_q, E_FIRST - 5, E_SECOND - 5, 8)\n"
+          "                        || (mutant_on && PAIRED == 0 && int'(issue_q) <= E_FIRST + 2);\n"),
+         BANK_COLLISIONS],
+        extra=SPEED_GRADE_RUNS),
+    Mutant(
+        "e96", "control #96",
+        "rtl/mlse_engine.sv:949: g_engine[2].u_engine.p_read stuck at 1 in "
+        "'read_enable_next = desc_u.busy & ~desc_u.first;', in the logic of g_engine[2].u_engine.read_enable_next",
+        "g_engine[2].u_engine.read_enable",
+        [("mlse_engine.sv",
+          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n",
+          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n" + flag("g_engine[2].u_engine")),
+         ("mlse_engine.sv",
+          "    end else if (p_read) begin\n",
+          "    end else if (p_read || mutant_on) begin\n"),
+         BANK_COLLISIONS],
+        extra=SPEED_GRADE_RUNS),
     # caught by the bench (test=sequence): the check must report a difference here
     Mutant(
         "c03", "all #3", "rtl/mlse_cmac.sv:442: g_engine[2].u_engine.u_cmac.saturated_q stuck at 0",
@@ -256,11 +356,11 @@ def build(key, mutant, spec, out, threads, witnesses):
 
 
 def run_name(plusargs):
-    return plusargs.lstrip("+").replace(" +", ",").replace("=", "-").replace(",", "_")
+    return plusargs.lstrip("+").replace(" +", ",").replace("=", "-").replace(",", "_").replace("/", "-")
 
 
 def play(key, binary, spec, out, entries):
-    """Play every run; return {run: (bench verdict, trace path, active lines)}."""
+    """Play every run; return {run: (bench verdict, trace path, active lines, fires, collisions)}."""
     period = spec["clocks"][0]["period_ns"]
     results = {}
     for entry in entries:
@@ -283,7 +383,8 @@ def play(key, binary, spec, out, entries):
         active = [line for line in lines if line.startswith("MUTANT ACTIVE")]
         counts = [int(line.split()[2]) for line in lines if line.startswith("MUTANT FIRES")]
         fires = sum(counts) if counts else None  # printed by a final block, which a run stopped by $stop skips
-        results[name] = ("pass" if passed else "FAIL", trace, active, fires)
+        collisions = sum(int(line.split()[2]) for line in lines if line.startswith("MUTANT COLLISIONS"))
+        results[name] = ("pass" if passed else "FAIL", trace, active, fires, collisions)
     return results
 
 
@@ -331,7 +432,8 @@ def compare(reference, candidate):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--mutants", nargs="+", default=SURVIVORS, help="keys of the mutants to run")
+    parser.add_argument("--mutants", nargs="+", default=SURVIVORS,
+                        help="keys of the mutants to run, apart or joined by commas")
     parser.add_argument("--design", type=pathlib.Path, default=ROOT / "design.json",
                         help="design description whose RTL and bench are run (paths from the project's root)")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "survivor_sim")
@@ -339,6 +441,9 @@ def main():
     parser.add_argument("--threads", type=int, default=2, help="build threads of each")
     args = parser.parse_args()
 
+    args.mutants = list(dict.fromkeys(key for entry in args.mutants for key in entry.split(",") if key))
+    if not args.mutants:
+        sys.exit("SURVIVOR SIM FAIL: no mutant named")
     spec = design(args.design)
     table = {m.key: m for m in MUTANTS}
     unknown = [k for k in args.mutants if k not in table]
@@ -348,7 +453,8 @@ def main():
     keys = ["reference"] + args.mutants
     witnesses = {key: table[key].witness for key in args.mutants}
     entries = list(spec["bench"]["plusargs"])
-    entries += [entry for key in args.mutants for entry in table[key].extra if entry not in entries]
+    for key in args.mutants:
+        entries += [entry for entry in table[key].extra if entry not in entries]
     bench_runs = {run_name(entry) for entry in spec["bench"]["plusargs"]}
 
     def job(key):
@@ -371,7 +477,7 @@ def main():
     if reference is None:
         failed.append("the unmutated RTL was not simulated")
     else:
-        for name, (verdict, _, _, _) in reference.items():
+        for name, (verdict, _, _, _, _) in reference.items():
             if verdict != "pass" and name in bench_runs:
                 failed.append(f"reference run {name} does not pass the bench")
         report.append(f"reference  {len(reference)} runs, bench {'/'.join(v[0] for v in reference.values())} "
@@ -381,7 +487,7 @@ def main():
             continue
         mutant = table[key]
         report.append(f"{key} ({mutant.draw}) {mutant.change}")
-        for name, (verdict, trace, active, fires) in results[key].items():
+        for name, (verdict, trace, active, fires, collisions) in results[key].items():
             if len(active) != 1:
                 failed.append(f"{key} {name}: {len(active)} instances carry the mutant, not one")
                 report.append(f"  {name:24s} bench {verdict:4s} mutant not active once ({len(active)})")
@@ -402,6 +508,8 @@ def main():
                     failed.append(f"{key} {name}: {mutant.witness} differs, against the argument")
             elif acts:
                 excited[key] += 1
+            if collisions:
+                witness += f", {collisions} cycles with a read and a write in one bank"
             report.append(f"  {name:24s} bench {verdict:4s} outputs {'DIFFER: ' + difference if difference else 'equal'}; {witness}")
         if excited[key] == 0:
             failed.append(f"{key}: no run exercises the mutant")
@@ -410,7 +518,7 @@ def main():
         report.append(f"error: {line}")
     verdict = "SURVIVOR SIM FAIL" if failed else "SURVIVOR SIM PASS"
     report.append(f"{verdict}: {len(args.mutants)} mutants, "
-                  f"{len(spec['bench']['plusargs'])} bench runs and {len(entries) - len(bench_runs)} of the check's own each, "
+                  f"{len(spec['bench']['plusargs'])} bench runs and {len(entries) - len(bench_runs)} further runs each, "
                   f"{'no output port differs from the unmutated RTL' if not failed else str(len(failed)) + ' differences or faults'}")
     text = "\n".join(report) + "\n"
     (args.out / "report.txt").write_text(text)
