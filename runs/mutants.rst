@@ -209,3 +209,47 @@ verdicts of mut-12p and mut-13:
 The same five survivors (2, 14, 15, 21 and 24) stay undecided with ten
 times the time-out, and control logic reads 17 of 20 caught (one other
 proved equivalent; survivors 93, 95 and 100). The row stays open.
+
+Control survivors
+~~~~~~~~~~~~~~~~~
+
+The control draw passes its bar (17 of 20, 70% needed), but its three
+survivors had not been examined. None changes an output port. The
+arguments below were made by reading the RTL, and each mutant was then
+added to the differential simulation (keys ``k93``, ``k95`` and ``k100``,
+``--mutants k93,k95,k100``, not part of the default run). Cycle numbers are
+issue cycles of the 320-cycle slot.
+
+* #93, engine 2's ``p_read`` stuck at 1: the term counts only in cycles
+  where no other read is commanded (0 to 40, 49, 187 to 194, 203 to 210,
+  255 to 262, 307 to 319 and the pi-walk cycles that carry neither a matrix
+  word nor the prefetch). There, while u is busy, engine 2 reads bank pairs
+  4 and 5 in u's old set. The word reaches the read bus five cycles later,
+  when no engine loads from it, because every bus load at cycle t belongs
+  to a command at t - 5 in the original windows, and the pi walk's second
+  operations hold the operand register. Engine 2's writes (221 to 317) go to
+  the other set of the same u, and at four engines none falls into the
+  next slot.
+* #95, the lower bound of engine 0's second pi command window stuck at 1
+  (the netlist cell is ``issue_q >= 123``): the window becomes 0 to 186 and
+  differs in cycles 0 to 50 and 115 to 122. ``pi_command_q`` is cleared at
+  50 and 122 before it is used. The added reads of pairs 0 and 1 arrive at
+  5 to 45, 54 and 120 to 126, and the bus is loaded only at 46 to 53, 55,
+  56 to 119, 127 and 128 to 191, so none is taken. No write falls before
+  cycle 221.
+* #100, the load condition of engine 0's ``update_shift_q`` stuck at 1:
+  the register follows ``desc_u.shift`` every engine clock instead of
+  loading it at cycle 220. ``desc_u`` changes only at the slot boundary, so
+  both agree from cycle 221 to the slot's end, and they differ only in
+  cycles 2 to 220 after a reset, a LAMBDA change or an idle gap.
+  ``update_shift_q`` feeds only the scaling of the P write data and the
+  saturation check of busy P results, both in cycles 225 to 318. At eight
+  engines the P writes wrap into cycles 0 to 3 of the next slot, so this
+  argument holds at four engines only; the speed grade's draw did not
+  contain this mutant.
+
+Run surv-2 (``python3 scripts/survivor_sim/run.py --mutants k93,k95,k100
+--jobs 1``, RTL of the freeze, bench of ``design.json``): every mutated
+signal differs from the reference in every run, and no output port
+differs in any of the 12 bench runs. This is a simulation over the bench's
+stimulus and not a proof.

@@ -197,3 +197,41 @@ extra deck was still running at 23:03, after about 5 hours, when its last
 progress was read. The machine was then shut down, and the run's folder and
 log did not survive, so neither its verdict nor how far into the deck it
 had gone is known. It is no result.
+
+Extra DRC rules (drc-x4)
+------------------------
+
+The fourth attempt was started first in the session of 2026-12-24, at
+01:22, on the base GDS rebuilt that morning from an empty build folder
+(rb-base, SHA-256 e2827965..., byte for byte clean-4's), with the speed
+grade's sign-off esign-2 as the only other run beside it. Its scratch
+configuration is what ``make drc-extra`` now writes: the base
+configuration with ``extra_rules = true`` and ``patience = 40``, judged by
+``signoff run --only drc -j 3``. The sign-off split the extra deck into
+six parts and ran them three at a time beside the main decks, and every
+part finished. The latch-up rule ``LU.a``, inside which drc-x2 was stopped,
+took 529 seconds in its part.
+
+.. code-block:: text
+
+   Rule LU.a: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 4950.1 seconds
+   PASS  drc          3 of 3 items passed, 5295 s
+           note: density was not checked
+
+==================== ============== =======
+deck                 seconds        markers
+==================== ============== =======
+extra, six parts     529 to 4,950   0
+front end            592            0
+wells                355            0
+back end             566            0
+==================== ============== =======
+
+The first three lines are from the logs of two parts (``LU.a`` in the
+second, the slowest part's end), the last two from the run's output. Its
+report names the deck item ``ran 862 KLayout rules``, against 590 in the
+speed grade's sign-off without the extra rules. The base passes the kit's
+DRC with the extra rules, with no marker, in 1 hour 28 minutes. Density was not
+checked (``[decks] density`` is not set), as in every sign-off run.

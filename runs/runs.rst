@@ -82,6 +82,11 @@ drc-x3   clean-4's GDS, extra rules  lost, over 5 h    --     --     --     --  
 rb-base  empty build, 7d6a33e        GDS, = clean-4    +0.233 0      +0.088 0        0   2.173
 rb-e8    empty build, 7d6a33e        GDS, = route-13   +0.260 0      +0.076 0        0   2.929
 mut-14   base, cb5fc2f, patience 10  mutants only      --     --     --     --       --  --
+drc-x4   rb-base's GDS, extra rules  drc, pass, 1 h 28 --     --     --     --       0   --
+esign-2  rb-e8, at cb5fc2f           whole run, e8     +0.308 0      +0.076 --       0   2.929
+erec-2   rb-e8, at cb5fc2f           record, constr.   --     --     --     --       --  --
+surv-2   base RTL, control draw      3 mutants, sim    --     --     --     --       --  --
+surv-2e  e8 RTL, control draw        2 mutants, sim    --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -240,3 +240,66 @@ The base's GDS is byte for byte the one that clean-4 streamed, so the
 changes made for the speed grade (the Makefile, the pins stage, the
 floorplan check) leave release 1.0's layout as it was. The speed grade's
 GDS is byte for byte route-13's.
+
+Whole sign-off with the clamp sets (esign-2)
+--------------------------------------------
+
+``make e8-signoff SIGNOFF_JOBS=4`` at commit cb5fc2f, in which the two
+single-survivor clamp sets joined the configuration as an extra bench, on
+rb-e8 (route-13's layout, about 72 minutes, beside drc-x4). Every check passed
+but the record, which failed on one figure that erec-1 had not written,
+``timed_endpoints``, because that figure comes from the ``constrained``
+check, which erec-1 left out. The scan, clock, pin order, floorplan and
+routed checks that the target runs after the sign-off were then run by
+hand and passed: SCAN SHIFT PASS on 8 chains, clk port skew 0.133 ns slow and
+0.063 ns fast, pin order 179 of 179, floorplan 86 of 86, spares 2.23% with
+the worst at 123.1 um.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4291 s
+         note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   FAIL  record       16 of 17 items passed, 0 s
+         fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+   SIGNOFF FAIL peridot_mlse_e8 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Run erec-2 (``--only constrained,record --record``, 743 s) wrote it
+(100,050 timed endpoints).
+
+With the clamp sets the mutation check caught 27 of 30 (90%) over every
+bench run: engine 2's ``saturated_q`` stuck at 0 is now caught. The three
+survivors left are the base's #2, #15 and #24 (here #2, #15 and #22),
+argued in ``runs/mutants.rst`` to change no output, and the differential
+simulation played them on the speed grade's RTL and bench (``--design
+build/e8/design.json --mutants m02,m15,m24``) with no output port
+differing. On the design's own bench alone the score stays 25 of 30
+(83.3%), below the 85% that binds at a release, because the locked bench's
+clamp cases cannot tell engine 2's flag from engine 3's at eight engines
+and the check's proofs do not decide the three that change no output.
+
+Control survivors
+~~~~~~~~~~~~~~~~~
+
+Control logic reads 18 of 20. Neither survivor changes an output port:
+
+* #93, the lower bound of engine 5's ``e_read`` window stuck at 1 (cell
+  ``issue_q >= 18``): the window becomes 0 to 25 of the 160-cycle slot and
+  adds reads in cycles 0 to 17, where the program commands nothing. They
+  arrive at 5 to 22, and the first bus load is at 23.
+* #96, engine 2's ``p_read`` stuck at 1, as #93 of the base: the added
+  reads fall at cycles 0 to 17, 26, 92 to 108, 153 to 159 and in the
+  unused pi-walk cycles, and none of their words is loaded from the bus.
+  The writes at 153 to 159 go to the other set of the same u.
+
+In cycles 0 to 3 of a slot the previous u's last four P words are still
+being written at eight engines, and the new u's old set can be the bank
+being written. Both mutants then read and write one bank in the same
+cycle. The bank pair gives the write priority (``A_REN`` is the inverse of
+the write), so the write lands and only an unused read word is lost. The
+bench's own assertion ``bank_read_write_apart`` fails at the first such
+cycle (10.4 us into ``workload``), but the mutation check builds its
+mutants without assertions, so it counts neither as caught. For the
+differential simulation (run surv-2e, keys ``e93`` and ``e96``) the
+assertion is replaced by a count, and every one of the 16 runs, the
+twelve of the bench and the four of the configuration's extra benches,
+showed equal outputs, with 9 to 429 such cycles in the runs that had any.
