@@ -171,20 +171,20 @@ repeated it on the respin's patched RTL and bench
 (``build/respin/design.json``) with the same result. What each witness
 showed:
 
-================================ ======================================== =============================================
-mutant                           witness                                  exercised
-================================ ======================================== =============================================
-#2 ``symbol_valid_q`` no reset   ``u_acs.symbol_valid_q``                 only in the 3 reset runs; no bench run
-                                                                          asserts the core reset in the cycle after a
-                                                                          close, so the bench alone never exercises it
-#14 copy gate clock inverted     engine 0 ``g_pi_u[1]...g_word[0].word_q`` every run; the word changes 4 ns early
-#15 bank a ``A_MEN`` stuck at 1  ``g_survivor[0]...u_bank_a.read_data``   every bench run; the macro output moves in
-                                                                          idle cycles
-#21 ``PI_SECOND - 1`` bit 3      engine 1 ``pi_op_q``                     the mutated compare differs in 342 to 1,687
-                                                                          cycles a run, yet ``pi_op_q``, the only
-                                                                          register it feeds, never differs
-#24 ``path_metric_q[320]``       ``u_acs.path_metric_q``                  every run, from the first cycle
-================================ ======================================== =============================================
+================================ ========================================== =============================================
+mutant                           witness                                    exercised
+================================ ========================================== =============================================
+#2 ``symbol_valid_q`` no reset   ``u_acs.symbol_valid_q``                   only in the 3 reset runs; no bench run
+                                                                            asserts the core reset in the cycle after a
+                                                                            close, so the bench alone never exercises it
+#14 copy gate clock inverted     engine 0 ``g_pi_u[1]...g_word[0].word_q``   every run; the word changes 4 ns early
+#15 bank a ``A_MEN`` stuck at 1  ``g_survivor[0]...u_bank_a.read_data``     every bench run; the macro output moves in
+                                                                            idle cycles
+#21 ``PI_SECOND - 1`` bit 3      engine 1 ``pi_op_q``                       the mutated compare differs in 342 to 1,687
+                                                                            cycles a run, yet ``pi_op_q``, the only
+                                                                            register it feeds, never differs
+#24 ``path_metric_q[320]``       ``u_acs.path_metric_q``                    every run, from the first cycle
+================================ ========================================== =============================================
 
 This is a simulation over the bench's stimulus and three reset placements,
 not a proof: it shows that no output moves in these runs, and that the

@@ -67,26 +67,30 @@ drc-x2   clean-3's GDS, extra rules  stopped, 4 h 15   --     --     --     --  
 hoff-1   clean-4's build             hand-off views    --     --     --     --       --  --
 rel-2    clean-4's build, 0d21638    release bars      +0.329 0      +0.081 --       0   2.173
 rrel-2   clean-4's respin, 0d21638   release bars      +0.328 0      +0.081 --       0   2.173
-synth-3  e8 RTL of abc1588          synthesis         +0.01  --     --     --       --  2.22
-e8-bench e8 RTL, bench patched      14 bench runs     --     --     --     --       --  --
-place-12 synth-3, flow of 7ed41aa   detailed place    +0.505 0      --     --       --  --
-route-12 place-12                   GDS               +0.087 0      +0.071 0        0   2.910
-slk-12   route-12, sign-off         slack, electrical +0.122 0      +0.067 --       --  --
-place-13 base pin order, 3b7b61e    detailed place    +0.497 0      --     --       --  --
-route-13 place-13                   GDS               +0.260 0      +0.076 0        0   2.929
-e8-rates e8 bench binary            rates, 1-4 bursts --     --     --     --       --  --
-esign-1  route-13, at 2cf71a3       whole run, e8     +0.308 0      +0.076 --       0   2.929
-hoff-e8  route-13                   hand-off views    --     --     --     --       --  --
-erec-1   route-13, at d60427e       record, e8 groups +0.308 0      +0.076 --       --  2.929
+synth-3  e8 RTL of abc1588           synthesis         +0.01  --     --     --       --  2.22
+e8-bench e8 RTL, bench patched       14 bench runs     --     --     --     --       --  --
+place-12 synth-3, flow of 7ed41aa    detailed place    +0.505 0      --     --       --  --
+route-12 place-12                    GDS               +0.087 0      +0.071 0        0   2.910
+slk-12   route-12, sign-off          slack, electrical +0.122 0      +0.067 --       --  --
+place-13 base pin order, 3b7b61e     detailed place    +0.497 0      --     --       --  --
+route-13 place-13                    GDS               +0.260 0      +0.076 0        0   2.929
+e8-rates e8 bench binary             rates, 1-4 bursts --     --     --     --       --  --
+esign-1  route-13, at 2cf71a3        whole run, e8     +0.308 0      +0.076 --       0   2.929
+hoff-e8  route-13                    hand-off views    --     --     --     --       --  --
+erec-1   route-13, at d60427e        record, e8 groups +0.308 0      +0.076 --       --  2.929
 drc-x3   clean-4's GDS, extra rules  lost, over 5 h    --     --     --     --       --  --
 rb-base  empty build, 7d6a33e        GDS, = clean-4    +0.233 0      +0.088 0        0   2.173
 rb-e8    empty build, 7d6a33e        GDS, = route-13   +0.260 0      +0.076 0        0   2.929
 mut-14   base, cb5fc2f, patience 10  mutants only      --     --     --     --       --  --
 drc-x4   rb-base's GDS, extra rules  drc, pass, 1 h 28 --     --     --     --       0   --
 esign-2  rb-e8, at cb5fc2f           whole run, e8     +0.308 0      +0.076 --       0   2.929
-erec-2   rb-e8, at cb5fc2f           record, constr.   --     --     --     --       --  --
+erec-2   rb-e8, at d8fd7b3           record, constr.   --     --     --     --       --  --
 surv-2   base RTL, control draw      3 mutants, sim    --     --     --     --       --  --
 surv-2e  e8 RTL, control draw        2 mutants, sim    --     --     --     --       --  --
+surv-3e  e8 RTL, all draw            3 mutants, sim    --     --     --     --       --  --
+esign-3  rb-e8, at bfbbc6d           whole run, PASS   +0.308 0      +0.076 --       0   2.929
+drc-x5   rb-e8's GDS, extra rules    drc, pass, 2 h 19 --     --     --     --       0   --
+e8rel-1  rb-e8, at 11a09d8           release bars, e8  +0.308 0      +0.076 --       0   2.929
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -270,9 +270,9 @@ With the clamp sets the mutation check caught 27 of 30 (90%) over every
 bench run: engine 2's ``saturated_q`` stuck at 0 is now caught. The three
 survivors left are the base's #2, #15 and #24 (here #2, #15 and #22),
 argued in ``runs/mutants.rst`` to change no output, and the differential
-simulation played them on the speed grade's RTL and bench (``--design
-build/e8/design.json --mutants m02,m15,m24``) with no output port
-differing. On the design's own bench alone the score stays 25 of 30
+simulation played them on the speed grade's RTL and bench (run surv-3e,
+``--design build/e8/design.json --mutants m02,m15,m24``, the bench's 12
+runs and the three reset runs) with no output port differing. On the design's own bench alone the score stays 25 of 30
 (83.3%), below the 85% that binds at a release, because the locked bench's
 clamp cases cannot tell engine 2's flag from engine 3's at eight engines
 and the check's proofs do not decide the three that change no output.
@@ -303,3 +303,88 @@ differential simulation (run surv-2e, keys ``e93`` and ``e96``) the
 assertion is replaced by a count, and every one of the 16 runs, the
 twelve of the bench and the four of the configuration's extra benches,
 showed equal outputs, with 9 to 429 such cycles in the runs that had any.
+
+Whole sign-off (esign-3): SIGNOFF PASS
+--------------------------------------
+
+``make e8-signoff SIGNOFF_JOBS=4`` at commit bfbbc6d, on rb-e8 (route-13's
+layout), 75 minutes beside the extra-rule DRC run drc-x5. The commits
+made while it ran (through 11a09d8) changed none of its inputs. Every
+check passed, and the checks that the target runs after the sign-off
+passed too:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 691 s
+   PASS  drc          3 of 3 items passed, 2098 s
+   PASS  lvs          12 of 12 items passed, 2855 s
+   PASS  ir           2 of 2 items passed, 3506 s
+   PASS  gatesim      24 of 24 items passed, 4207 s
+   PASS  mutants      2 of 2 items passed, 4520 s
+         note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS peridot_mlse_e8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SCAN SHIFT PASS
+   pin_order: PASS, edge, index, pin and layer of all 179 rows as in doc/pin_order.csv
+   86 passed, 0 failed
+   routed layout: pass
+
+========================================= =======================================
+figure                                    esign-3
+========================================= =======================================
+setup slack, every mode and corner        +0.308 ns (func, slow)
+hold slack                                +0.076 ns (func, fast)
+static IR drop                            0.072% (0.862 mV), from 391 and 390
+                                          feed points
+power, workload run, typical corner       223.0 mW
+coverage, every bench run                 99.5% lines, 97.5% branches
+mutants, every bench run                  27 of 30 (90%), control 18 of 20
+mutants, the design's own bench alone     25 of 30 (83.3%), control 18 of 20
+gate-level simulation                     24 of 24
+DRC (590 rules, without the extra ones)   0 markers
+cells in synthesis (size check)           134,345 of 270,000
+placed cells, utilization of the core     171,237, 71.8% with the macros
+clk skew at the ports, slow and fast      0.133 ns, 0.063 ns
+========================================= =======================================
+
+The RTL check still rests 1,451 of 73,094 compare points on 20,000 random
+cycles rather than a proof.
+
+Release bars (e8rel-1)
+----------------------
+
+``signoff run signoff/peridot_mlse_e8.toml --release -j 4`` with its own
+``--out``, at commit 11a09d8 on rb-e8, 85 minutes beside drc-x5:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 4920 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+         note: survivor 27 (all): .../e8/rtl/mlse_cmac.sv:353: g_engine[5].u_engine.u_cmac.narrow stuck at 0
+         note: survivor 28 (all): .../e8/rtl/mlse_cmac.sv:442: g_engine[2].u_engine.u_cmac.saturated_q stuck at 0
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL peridot_mlse_e8 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passes at the release bars. At a release only the
+design's own bench counts, so the two survivors that the extra benches
+catch (#27 by the respin's two runs, #28 by the clamp sets) stay beside
+the three that change no output (#2, #15, #22). The locked bench does not
+change during this work, so the item is a listed miss; control logic reads
+18 of 20 (90%) and passes.
+
+Extra DRC rules on the speed grade (drc-x5)
+-------------------------------------------
+
+``make e8-drc-extra`` does what this run did: ``signoff run --only drc -j
+3`` with the speed grade's configuration, ``extra_rules = true`` and
+``patience = 40``, on rb-e8's GDS (bc4d639f..., route-13's). Started at
+03:22 beside esign-3 and then e8rel-1, it took 2 hours 19 minutes (the
+slowest of the six parts of the extra deck 7,922 s) and found no marker in
+862 rules:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 7922.21 seconds
+   PASS  drc          3 of 3 items passed, 8319 s
+           note: density was not checked

@@ -23,9 +23,9 @@ sign-off with their scan shift, survivor and routed checks
 (`runs/release.rst`).
 
 The eight-engine speed grade `peridot_mlse_e8` is laid out at full size on
-its own outline and has had its first whole sign-off run, in which every
-check passed but the record; its section below says what is closed and
-what is open.
+its own outline and reads `SIGNOFF PASS` in its whole sign-off run
+(esign-3, commit bfbbc6d); at the release bars it fails on the mutant item
+alone. Its section below says what is closed and what is open.
 
 ## Targets and results
 
@@ -48,6 +48,7 @@ run column names the sign-off check of clean-4 that gave the figure.
 | spares | 2% of cell area, each kind within 150 um | 2.22%, worst 124.0 um on the routed DEF | clean-4 routed check |
 | router DRC, antennas | none | 0, 0 | clean-4 layout and respin |
 | DRC (IHP deck, without the extra rules) | no marker | pass | clean-4 `drc` |
+| DRC with the kit's extra rules | no marker | base: pass, 862 rules, 0 markers; respin: not run | drc-x4 (`make drc-extra`) |
 | LVS | clean | clean | clean-4 `lvs` |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | clean-4 `electrical` |
 | gate-level simulation | every run, netlist and synthesis | 24 of 24 | clean-4 `gatesim` |
@@ -83,6 +84,8 @@ rrel-2 (respin, 30 passed), `runs/release.rst`.
 
 ### What is closed
 
+- DRC with the kit's extra rules on the base's GDS (drc-x4), which the
+  sign-off at release leaves out at this size.
 - Timing, electrical limits, DRC with the IHP deck, LVS, equivalence,
   gate-level simulation, crossings, IR drop, power, coverage, the locked
   goals (the frozen outline too) and the record pass in the whole sign-off
@@ -114,13 +117,12 @@ rrel-2 (respin, 30 passed), `runs/release.rst`.
   simulation over that stimulus, not a proof that no input sequence tells a
   survivor apart, and the survivor `symbol_valid_q` without reset is
   exercised only by the check's own reset runs, never by the bench.
-- **DRC with the kit's extra rules.** The sign-off at release leaves them
-  out above 10,000 cells. Run drc-x2 ran them on the base GDS (the one
-  clean-4 streamed) beside the release candidate: the main decks found no
-  marker in 57 minutes; the extra deck ran 4 hours 15 minutes on one core
-  without finishing, inside the latch-up rule `LU.a`, and was stopped to
-  keep the release candidate's runs in memory. It gave no verdict, so the
-  item stays open.
+- **DRC with the kit's extra rules, respin.** The sign-off at release
+  leaves them out above 10,000 cells. On the base's GDS (rebuilt from an
+  empty build folder at commit 7d6a33e, byte for byte the one clean-4
+  streamed) run drc-x4 (`make drc-extra`, 1 hour 28 minutes) ran all 862
+  rules with no marker, so the base is closed. The respin's GDS, which
+  differs from it above Metal1 only, has not been run with them.
 - **RTL check compare points on random cycles.** The sign-off's RTL check
   rests 490 of 61,949 compare points of the base and 504 of 61,863 of the
   respin on 20,000 random cycles rather than a proof. The equivalence
@@ -133,54 +135,74 @@ Neither revision reads `SIGNOFF PASS`: the mutant score is below its bar
 on both, and the only thing that could close it, a proof that the five
 survivors are equivalent, is what the sign-off's check does not finish.
 
-## Eight-engine speed grade, `peridot_mlse_e8` (in progress)
+## Eight-engine speed grade, `peridot_mlse_e8`
 
 The speed grade is the frozen RTL with both respin changes applied as logic
 and eight engines: a burst symbol in 160 cycles, 781,250 symbols/s at
 125 MHz. `make e8-rtl` writes its RTL and bench to `build/e8`, and the
 base's stage scripts lay it out on its own outline (`make e8-synth`,
 `e8-place`, `e8-route`); `rtl/` and `tb/` are untouched, and `make signoff`
-still judges only the base and the respin. Figures come from runs synth-3,
-route-13 (flow of commit 3b7b61e) and the whole sign-off run esign-1 on
-route-13 (commit 2cf71a3), recorded in `runs/speed_grade.rst`.
+still judges only the base and the respin.
+
+**Status: `SIGNOFF PASS`.** The whole sign-off run esign-3 (`make
+e8-signoff` at commit bfbbc6d, on the layout rebuilt from an empty build
+folder, run rb-e8, byte for byte route-13) passed all 30 checks, with its
+scan shift, clock, pin order, floorplan and routed checks beside it. The
+release bars fail on the mutant item alone (see Open). Figures below come
+from esign-3 unless the run column says otherwise, and are recorded in
+`runs/speed_grade.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 160 cycles per symbol, exactly 8 engines | 160 x 8 = 1,280; 480, 240, 160, 160 at 1 to 4 bursts | esign-1 `bench`, `goals`; e8-bench, e8-rates |
-| cells | 270,000 setting; sign-off fits this machine to about 150,000 | 134,345 synthesized (138,689 with buffers and ties), 171,237 routed | synth-3, route-13 |
-| die area | at most 7 mm2, 4:1, 60% starting utilization | 4929.12 x 1232.28 um, 6.074 mm2, 59.93% | synth-3, esign-1 `goals` |
-| floorplan | stacks alternating north and south at one pitch, each engine beside its stack, base pin order | floorplan check 86 of 86, pin order 179 of 179 | place-13, route-13 |
-| core clock, 125 MHz | no negative slack, every mode and corner | setup +0.308 ns, hold +0.076 ns (39 of 39) | esign-1 `slack` |
+| throughput | at most 160 cycles per symbol, exactly 8 engines | 160 x 8 = 1,280; 480, 240, 160, 160 at 1 to 4 bursts | esign-3 `bench`, `goals`; e8-rates |
+| cells | 270,000 setting; sign-off fits this machine to about 150,000 | 134,345 synthesized (138,689 with buffers and ties), 171,237 placed and routed | esign-3 `size`, `placement` |
+| die area | at most 7 mm2, 4:1, 60% starting utilization | 4929.12 x 1232.28 um, 6.074 mm2, 59.93% | esign-3 `goals`, floorplan check |
+| floorplan | stacks alternating north and south at one pitch, each engine beside its stack, base pin order | floorplan check 86 of 86, pin order 179 of 179 | esign-3 (`make e8-signoff`) |
+| core clock, 125 MHz | no negative slack, every mode and corner | setup +0.308 ns, hold +0.076 ns (39 of 39) | esign-3 `slack` |
 | scheduler broadcast | positive slack into every engine | +0.260 ns at worst (engine 0) | route-13 `make e8-broadcast-slack` |
-| static IR drop | 3% per rail | 0.066% VDD, 0.072% VSS | esign-1 `ir` |
-| power | -- | 223.0 mW (workload, typical) | esign-1 `power` |
-| DRC (without the extra rules), LVS, routing, antennas | clean | pass | esign-1 |
-| gate-level simulation, equivalence, crossings | pass | 24 of 24, pass, 8 of 8 | esign-1 |
-| coverage | 90% | 99.5% lines, 97.5% branches | esign-1 `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the respin's two runs, 25 of 30 on the design's own bench (which binds at a release); control 18 of 20 | esign-1 `mutants` |
-| scan | every flop on 8 chains | 23,642 flops, SCAN SHIFT PASS | route-13 `make e8-scan-sim` |
-| spares | 2% of cell area, each kind within 150 um | 2.23%, worst 123.1 um routed | route-13 routed check |
+| static IR drop | 3% per rail | 0.072% (0.862 mV) | esign-3 `ir` |
+| power | -- | 223.0 mW (workload, typical) | esign-3 `power` |
+| DRC (IHP deck without the extra rules), LVS, routing, antennas | clean | pass (590 rules, 0 markers) | esign-3 |
+| DRC with the kit's extra rules | no marker | pass, 862 rules, 0 markers | drc-x5 (`make e8-drc-extra`) |
+| gate-level simulation, equivalence, crossings | pass | 24 of 24, pass, 8 of 8 | esign-3 |
+| coverage | 90% | 99.5% lines, 97.5% branches | esign-3 `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) with the extra benches; 25 of 30 (83.3%) on the design's own bench, which binds at a release; control 18 of 20 | esign-3 `mutants` |
+| scan | every flop on 8 chains | 23,642 flops, SCAN SHIFT PASS | esign-3 (`make e8-scan-sim`) |
+| spares | 2% of cell area, each kind within 150 um | 2.23%, worst 123.1 um routed | esign-3 (routed check) |
 | hand-off views | LEF, Liberty for 3 corners, GDS, netlist, SPEF, SDC | manifest PASS, 179 pins, LEF = outline | hoff-e8, `runs/handoff_manifest_e8.txt` |
 
 **Closed:** synthesis and sizing, the outline (frozen in the floorplan
-check), the floorplan, placement, routing, scan, spares, hand-off views and
-every sign-off check of esign-1 but the record.
+check), the floorplan, placement, routing, scan, spares, hand-off views,
+the record (`runs/signoff.csv`, runs erec-1 and erec-2) and every check of
+the whole sign-off (esign-3, `SIGNOFF PASS`), and DRC with the kit's extra
+rules (drc-x5). Engine 2's saturation flag
+stuck at 0, which survived at eight engines, is caught by the
+single-survivor clamp sets in `tests/cases_e8`, an extra bench of the
+configuration.
 
 **Open:**
 
-- **Record.** esign-1 read `SIGNOFF FAIL` on the record alone, since
-  `runs/signoff.csv` had no row for the speed grade. The figures are being
-  written with `--record`; no whole run without `--record` has yet read
-  `SIGNOFF PASS`.
-- **Mutant survivor with an observable effect.** Engine 2's saturation
-  flag stuck at 0 survives at eight engines, because the bench's clamp case
-  for survivors 2 and 3 clamps in two engines at once. It needs a better
-  test in an extra bench. At the release bars only the design's own bench
-  counts, where the score is 25 of 30 (83.3%), so `--release` would fail on
-  the mutant item as on the base.
-- **Not run:** `--release` on the speed grade, the extra DRC rules on its
-  GDS (they have no verdict on the base yet, see below), and a clean-checkout
-  run of `make e8-signoff`.
+- **Release bars: mutants on the design's own bench.** `signoff run
+  --release` (run e8rel-1, commit 11a09d8) reads `SIGNOFF FAIL
+  peridot_mlse_e8 (not signed off): 29 passed; failed: mutants`: 25 of 30
+  (83.3%, 85% needed), since extra benches do not count at a release. The
+  five survivors are the three that change no output (below) and two that
+  only the extra benches catch: engine 2's saturation flag stuck at 0 (the
+  locked bench's clamp cases clamp in two engines at once at eight
+  engines) and engine 5's CMAC `narrow` stuck at 0. The locked bench does
+  not change during this work, so the miss is listed here and in
+  `runs/speed_grade.rst`. It has no row in `signoff/pending`, since the
+  whole sign-off passes the item and a row would stand over nothing.
+- **Mutants that change no output.** The three survivors left (#2, #15,
+  #22) are the base's, argued in `runs/mutants.rst`; the two control
+  survivors (#93, #96) add memory reads that no engine takes, and a
+  read-write collision in which the write has priority. None changes an
+  output port in the differential simulation on the speed grade's RTL
+  (runs surv-2e and surv-3e), which is a simulation and not a proof.
+- **RTL check compare points on random cycles:** 1,451 of 73,094.
+- **Not run:** a run of `make e8-signoff` in a fresh clone (esign-3 ran in
+  the working checkout, on a build folder that was empty at the start of
+  the session and rebuilt from committed files).
 
 ## Running it
 
@@ -208,6 +230,7 @@ generated file.
 | `make e8-signoff` | the speed grade's whole sign-off with its scan shift, clock, pin order, floorplan and routed checks |
 | `make e8-handoff`, `make e8-handoff-manifest` | the speed grade's hand-off views and `runs/handoff_manifest_e8.txt` |
 | `make e8-rates`, `make e8-broadcast-slack` | the speed grade's rates at one to four bursts, and the scheduler's slack into each engine |
+| `make drc-extra`, `make e8-drc-extra` | the drc check with the kit's extra rules, which the sign-off at release leaves out at this size, on the base or the speed grade |
 
 ## Documents
 
