@@ -86,6 +86,20 @@ BANK_COLLISIONS = (
 SPEED_GRADE_RUNS = ["+test=known_data", "+test=recip_status",
                     "+test=sequence +cases=tests/cases_e8/even", "+test=sequence +cases=tests/cases_e8/odd"]
 
+# engine 2's p_read stuck at 1, drawn in the control logic of both levels
+P_READ_CHANGE = ("rtl/mlse_engine.sv:949: g_engine[2].u_engine.p_read stuck at 1 in "
+                 "'read_enable_next = desc_u.busy & ~desc_u.first;', in the logic of g_engine[2].u_engine.read_enable_next")
+
+
+def p_read_stuck(engine):
+    return [("mlse_engine.sv",
+             "  localparam int LAST = ENGINE_SURVIVORS - 1;\n",
+             "  localparam int LAST = ENGINE_SURVIVORS - 1;\n" + flag(f"g_engine[{engine}].u_engine")),
+            ("mlse_engine.sv",
+             "    end else if (p_read) begin\n",
+             "    end else if (p_read || mutant_on) begin\n")]
+
+
 # Each change repeats a line of the sign-off's mutants.csv (draw of seed 0 on the RTL of the freeze).
 MUTANTS = [
     Mutant(
@@ -154,17 +168,7 @@ MUTANTS = [
           "    for (int j = 0; j < STATES; j++) begin\n      if (select_q[j]) begin\n"
           "        path_metric_stored[desc_b.tag][j] <= selected_metric;\n")]),
     # control draw of mut-14: not part of the default run
-    Mutant(
-        "k93", "control #93",
-        "rtl/mlse_engine.sv:949: g_engine[2].u_engine.p_read stuck at 1 in "
-        "'read_enable_next = desc_u.busy & ~desc_u.first;', in the logic of g_engine[2].u_engine.read_enable_next",
-        "g_engine[2].u_engine.read_enable",
-        [("mlse_engine.sv",
-          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n",
-          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n" + flag("g_engine[2].u_engine")),
-         ("mlse_engine.sv",
-          "    end else if (p_read) begin\n",
-          "    end else if (p_read || mutant_on) begin\n")]),
+    Mutant("k93", "control #93", P_READ_CHANGE, "g_engine[2].u_engine.read_enable", p_read_stuck(2)),
     # the netlist's cell is the lower bound of the second survivor's window (issue_q >= 123), so the
     # window becomes issue_q <= PI_SECOND + 58
     Mutant(
@@ -222,19 +226,8 @@ MUTANTS = [
           "                        || (mutant_on && PAIRED == 0 && int'(issue_q) <= E_FIRST + 2);\n"),
          BANK_COLLISIONS],
         extra=SPEED_GRADE_RUNS),
-    Mutant(
-        "e96", "control #96",
-        "rtl/mlse_engine.sv:949: g_engine[2].u_engine.p_read stuck at 1 in "
-        "'read_enable_next = desc_u.busy & ~desc_u.first;', in the logic of g_engine[2].u_engine.read_enable_next",
-        "g_engine[2].u_engine.read_enable",
-        [("mlse_engine.sv",
-          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n",
-          "  localparam int LAST = ENGINE_SURVIVORS - 1;\n" + flag("g_engine[2].u_engine")),
-         ("mlse_engine.sv",
-          "    end else if (p_read) begin\n",
-          "    end else if (p_read || mutant_on) begin\n"),
-         BANK_COLLISIONS],
-        extra=SPEED_GRADE_RUNS),
+    Mutant("e96", "control #96", P_READ_CHANGE, "g_engine[2].u_engine.read_enable",
+           p_read_stuck(2) + [BANK_COLLISIONS], extra=SPEED_GRADE_RUNS),
     # caught by the bench (test=sequence): the check must report a difference here
     Mutant(
         "c03", "all #3", "rtl/mlse_cmac.sv:442: g_engine[2].u_engine.u_cmac.saturated_q stuck at 0",
