@@ -367,7 +367,8 @@ Release bars (e8rel-1)
 
 Every other check passes at the release bars. At a release only the
 design's own bench counts, so the two survivors that the extra benches
-catch (#27 by the respin's two runs, #28 by the clamp sets) stay beside
+catch (#27 by the respin's run ``recip_status``, #28 by the clamp set
+``even``) stay beside
 the three that change no output (#2, #15, #22). The locked bench does not
 change during this work, so the item is a listed miss; control logic reads
 18 of 20 (90%) and passes.

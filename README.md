@@ -189,9 +189,9 @@ configuration.
   five survivors are the three that change no output (below) and two that
   only the extra benches catch: engine 2's saturation flag stuck at 0 (the
   locked bench's clamp cases clamp in two engines at once at eight
-  engines) and engine 5's CMAC `narrow` stuck at 0. The locked bench does
-  not change during this work, so the miss is listed here and in
-  `runs/speed_grade.rst`. It has no row in `signoff/pending`, since the
+  engines, caught by the clamp set `even`) and engine 5's CMAC `narrow`
+  stuck at 0 (caught by the respin's run `recip_status`). The bench is
+  locked, so the miss is listed here and in `runs/speed_grade.rst`. It has no row in `signoff/pending`, since the
   whole sign-off passes the item and a row would stand over nothing.
 - **Mutants that change no output.** The three survivors left (#2, #15,
   #22) are the base's, argued in `runs/mutants.rst`; the two control
