@@ -91,6 +91,7 @@ surv-3e  e8 RTL, all draw            3 mutants, sim    --     --     --     --  
 esign-3  rb-e8, at bfbbc6d           whole run, PASS   +0.308 0      +0.076 --       0   2.929
 drc-x5   rb-e8's GDS, extra rules    drc, pass, 2 h 19 --     --     --     --       0   --
 e8rel-1  rb-e8, at 11a09d8           release bars, e8  +0.308 0      +0.076 --       0   2.929
+ci-17    fresh clone of 505b12a      CI, 11 checks     --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

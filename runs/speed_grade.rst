@@ -389,3 +389,18 @@ slowest of the six parts of the extra deck 7,922 s) and found no marker in
    KLayout DRC run for maximum ruleSet completed in 7922.21 seconds
    PASS  drc          3 of 3 items passed, 8319 s
            note: density was not checked
+
+CI in a fresh clone (ci-17)
+---------------------------
+
+``.ci/run`` in a fresh clone of commit 505b12a with an empty ``HOME`` (the
+apt packages installed by the script) passed all 11 checks of both lanes,
+the speed grade's fourteen bench runs among them, in 13 minutes 47
+seconds:
+
+.. code-block:: text
+
+   === e8bench passed
+   === lane: 6 passed, 0 failed
+   === lane: 5 passed, 0 failed
+   11 passed, 0 failed
