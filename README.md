@@ -178,7 +178,8 @@ the whole sign-off (esign-3, `SIGNOFF PASS`), and DRC with the kit's extra
 rules (drc-x5). Engine 2's saturation flag
 stuck at 0, which survived at eight engines, is caught by the
 single-survivor clamp sets in `tests/cases_e8`, an extra bench of the
-configuration.
+configuration. CI, which runs the speed grade's fourteen bench runs,
+passes in a fresh clone of 505b12a with an empty `HOME` (ci-17).
 
 **Open:**
 
