@@ -449,6 +449,7 @@ def main():
     for key in args.mutants:
         entries += [entry for entry in table[key].extra if entry not in entries]
     bench_runs = {run_name(entry) for entry in spec["bench"]["plusargs"]}
+    judged = bench_runs | {run_name(entry) for entry in entries if entry in SPEED_GRADE_RUNS}
 
     def job(key):
         binary = build(key, table.get(key), spec, args.out, args.threads, witnesses)
@@ -471,10 +472,10 @@ def main():
         failed.append("the unmutated RTL was not simulated")
     else:
         for name, (verdict, _, _, _, _) in reference.items():
-            if verdict != "pass" and name in bench_runs:
+            if verdict != "pass" and name in judged:
                 failed.append(f"reference run {name} does not pass the bench")
         report.append(f"reference  {len(reference)} runs, bench {'/'.join(v[0] for v in reference.values())} "
-                      f"(the bench's {len(bench_runs)} runs must pass; the check's own runs with a reset inside a burst need not)")
+                      f"(the bench's {len(bench_runs)} runs and the extra bench runs must pass; the check's own runs with a reset inside a burst need not)")
     for key in args.mutants:
         if key not in results or reference is None:
             continue
