@@ -230,7 +230,7 @@ pin order                                       route-11, ``make pin-order``
 
 Not run: a chip-level timing run with these views, a chip-level IR run with
 the chip's real TopMetal2 grid. The kit's extra DRC rules are left out of
-the sign-off at release at this size. Run drc-x4 (``make drc-extra``)
+the sign-off at release at this size. Run drc-x4 (with the settings of ``make drc-extra``)
 passed them on the base's GDS with no marker, and they have not been run on
 the respin's GDS (``runs/release.rst``).
 

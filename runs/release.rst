@@ -205,7 +205,9 @@ The fourth attempt was started first in the session of 2026-12-24, at
 01:22, on the base GDS rebuilt that morning from an empty build folder
 (rb-base, SHA-256 e2827965..., byte for byte clean-4's), with the speed
 grade's sign-off esign-2 as the only other run beside it. Its scratch
-configuration is what ``make drc-extra`` now writes: the base
+configuration holds the settings that ``make drc-extra`` now writes, under
+another configuration name (the target itself was added after this run and
+has not been run end to end): the base
 configuration with ``extra_rules = true`` and ``patience = 40``, judged by
 ``signoff run --only drc -j 3``. The sign-off split the extra deck into
 six parts and ran them three at a time beside the main decks, and every

@@ -303,6 +303,10 @@ differential simulation (run surv-2e, keys ``e93`` and ``e96``) the
 assertion is replaced by a count, and every one of the 16 runs, the
 twelve of the bench and the four of the configuration's extra benches,
 showed equal outputs, with 9 to 429 such cycles in the runs that had any.
+The unmutated RTL must pass the bench in the extra bench runs as well as in
+the twelve; a copy of the check given a missing cases folder for the
+``odd`` set failed on that reference run (``SURVIVOR SIM FAIL``, exit 1), and
+``e96`` run again passed with all sixteen reference runs passing.
 
 Whole sign-off (esign-3): SIGNOFF PASS
 --------------------------------------
@@ -376,7 +380,8 @@ change during this work, so the item is a listed miss; control logic reads
 Extra DRC rules on the speed grade (drc-x5)
 -------------------------------------------
 
-``make e8-drc-extra`` does what this run did: ``signoff run --only drc -j
+The run used the settings that ``make e8-drc-extra`` now writes, from a
+scratch configuration of another name: ``signoff run --only drc -j
 3`` with the speed grade's configuration, ``extra_rules = true`` and
 ``patience = 40``, on rb-e8's GDS (bc4d639f..., route-13's). Started at
 03:22 beside esign-3 and then e8rel-1, it took 2 hours 19 minutes (the

@@ -48,7 +48,7 @@ run column names the sign-off check of clean-4 that gave the figure.
 | spares | 2% of cell area, each kind within 150 um | 2.22%, worst 124.0 um on the routed DEF | clean-4 routed check |
 | router DRC, antennas | none | 0, 0 | clean-4 layout and respin |
 | DRC (IHP deck, without the extra rules) | no marker | pass | clean-4 `drc` |
-| DRC with the kit's extra rules | no marker | base: pass, 862 rules, 0 markers; respin: not run | drc-x4 (`make drc-extra`) |
+| DRC with the kit's extra rules | no marker | base: pass, 862 rules, 0 markers; respin: not run | drc-x4 (the settings of `make drc-extra`) |
 | LVS | clean | clean | clean-4 `lvs` |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | clean-4 `electrical` |
 | gate-level simulation | every run, netlist and synthesis | 24 of 24 | clean-4 `gatesim` |
@@ -120,7 +120,7 @@ rrel-2 (respin, 30 passed), `runs/release.rst`.
 - **DRC with the kit's extra rules, respin.** The sign-off at release
   leaves them out above 10,000 cells. On the base's GDS (rebuilt from an
   empty build folder at commit 7d6a33e, byte for byte the one clean-4
-  streamed) run drc-x4 (`make drc-extra`, 1 hour 28 minutes) ran all 862
+  streamed) run drc-x4 (the settings of `make drc-extra`, 1 hour 28 minutes) ran all 862
   rules with no marker, so the base is closed. The respin's GDS, which
   differs from it above Metal1 only, has not been run with them.
 - **RTL check compare points on random cycles.** The sign-off's RTL check
@@ -163,7 +163,7 @@ from esign-3 unless the run column says otherwise, and are recorded in
 | static IR drop | 3% per rail | 0.072% (0.862 mV) | esign-3 `ir` |
 | power | -- | 223.0 mW (workload, typical) | esign-3 `power` |
 | DRC (IHP deck without the extra rules), LVS, routing, antennas | clean | pass (590 rules, 0 markers) | esign-3 |
-| DRC with the kit's extra rules | no marker | pass, 862 rules, 0 markers | drc-x5 (`make e8-drc-extra`) |
+| DRC with the kit's extra rules | no marker | pass, 862 rules, 0 markers | drc-x5 (the settings of `make e8-drc-extra`) |
 | gate-level simulation, equivalence, crossings | pass | 24 of 24, pass, 8 of 8 | esign-3 |
 | coverage | 90% | 99.5% lines, 97.5% branches | esign-3 `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) with the extra benches; 25 of 30 (83.3%) on the design's own bench, which binds at a release; control 18 of 20 | esign-3 `mutants` |
