@@ -4,7 +4,9 @@
 For each revision folder (the handoff/ folder beside a routed database) it lists every file with its
 size and SHA-256, and checks that the LEF and every Liberty view name exactly the pins of the pin-order
 table, each with the direction that the top module of the RTL gives it, and that the LEF's macro size is
-the frozen outline. It writes the manifest and ends with status 1 if any check fails.
+the frozen outline. The Liberty views of the fast, typical and slow corners must give every output a
+clock-to-output delay that grows from the fast to the slow view. It writes the manifest and ends with
+status 1 if any check fails.
 
     handoff_manifest.py --pins doc/pin_order.csv --rtl rtl/peridot_mlse.sv --package rtl/mlse_pkg.sv \
         --out runs/handoff_manifest.txt base=build/flow/handoff respin=build/respin/flow/handoff
@@ -181,6 +183,91 @@ def liberty_view(path):
     return pins
 
 
+def balanced_block(text, start):
+    """The body of the group whose opening brace is at start, and the position after its closing brace."""
+    depth, position = 1, start + 1
+    while depth and position < len(text):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+        position += 1
+    if depth:
+        raise ViewError("an unclosed timing group")
+    return text[start + 1:position - 1], position
+
+
+def clock_to_output(path):
+    """Smallest clock-to-output delay of each pin or bus group: the least value of the cell_rise and
+    cell_fall tables of its rising_edge arcs."""
+    text = strip_comments(pathlib.Path(path).read_text())
+    cell_text = text[re.search(r"\bcell\s*\(", text).start():]
+    delays = {}
+    for _kind, name, body in liberty_groups(cell_text):
+        values = []
+        for match in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            timing, _ = balanced_block(body, match.end() - 1)
+            if not re.search(r"\btiming_type\s*:\s*\"?rising_edge\"?\s*;", timing):
+                continue
+            for table in re.finditer(r"\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{", timing):
+                table_body, _ = balanced_block(timing, table.end() - 1)
+                found = re.search(r"\bvalues\s*\((.*?)\)\s*;", table_body, re.S)
+                if not found:
+                    raise ViewError(f"{path}: a delay table of {name} without values")
+                numbers = re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", found.group(1))
+                if not numbers:
+                    raise ViewError(f"{path}: a delay table of {name} with no number")
+                values += [float(number) for number in numbers]
+        if values:
+            delays[name] = min(values)
+    return delays
+
+
+# each view's corner from its file name, ordered from the fastest
+CORNER_ORDER = ["fast", "typ", "slow"]
+
+
+def check_corner_order(name, libs, lines):
+    """Each view's clock-to-output delays must grow from the fast to the slow corner. A view written with
+    several corners loaded carries the slow corner's delays in its fast view and hides hold misses above."""
+    by_corner = {}
+    for path in libs:
+        corner = path.stem.rsplit("_", 1)[-1]
+        if corner in CORNER_ORDER:
+            by_corner[corner] = path
+    missing = [corner for corner in CORNER_ORDER if corner not in by_corner]
+    if missing:
+        return [f"{name}: no Liberty view of the {', '.join(missing)} corner for the corner order"]
+    try:
+        delays = {corner: clock_to_output(by_corner[corner]) for corner in CORNER_ORDER}
+    except ViewError as error:
+        return [f"{name}: {error}"]
+    problems = []
+    for corner in CORNER_ORDER:
+        if not delays[corner]:
+            problems.append(f"{name} {by_corner[corner].name}: no clock-to-output arc")
+    if problems:
+        return problems
+    groups = set(delays["fast"]) | set(delays["typ"]) | set(delays["slow"])
+    uneven = sorted(group for group in groups if any(group not in delays[corner] for corner in CORNER_ORDER))
+    if uneven:
+        problems.append(f"{name}: {len(uneven)} outputs without a clock-to-output arc at every corner, "
+                        f"such as {', '.join(uneven[:4])}")
+    common = sorted(groups - set(uneven))
+    disordered = [group for group in common
+                  if not delays["fast"][group] < delays["typ"][group] < delays["slow"][group]]
+    if disordered:
+        problems.append(f"{name}: {len(disordered)} outputs whose clock-to-output does not grow from the fast "
+                        "to the slow view, such as " + ", ".join(
+                            f"{group} ({' / '.join(f'{delays[corner][group]:.3f}' for corner in CORNER_ORDER)})"
+                            for group in disordered[:4]))
+    smallest = {corner: min(delays[corner].values()) for corner in CORNER_ORDER}
+    lines.append(f"  clock to output: {len(common)} output pins and buses, "
+                 + ("each ordered fast < typ < slow" if not disordered else f"{len(disordered)} NOT ordered")
+                 + "; smallest " + ", ".join(f"{corner} {smallest[corner]:.3f} ns" for corner in CORNER_ORDER))
+    return problems
+
+
 def compare_pins(label, pins, expected_names, directions):
     problems = []
     missing = sorted(expected_names - set(pins))
@@ -238,6 +325,8 @@ def check_revision(name, folder, expected_names, directions, outline, lines):
         problems += found
         lines.append(f"  {path.name}: {len(pins)} pins, "
                      + ("the pin order's names and the RTL's directions" if not found else "pins DIFFER"))
+    if libs:
+        problems += check_corner_order(name, libs, lines)
     return problems
 
 
