@@ -44,7 +44,7 @@ help:
 	@echo "make redo-STAGE  run one stage again, such as redo-pins or redo-cts"
 	@echo "make e8-TARGET   TARGET on the eight-engine speed grade, such as e8-synth, e8-place, e8-route or e8-bench"
 	@echo "make e8-signoff  the speed grade's whole sign-off (make signoff judges the base and the respin only)"
-	@echo "make drc-extra   the drc check with the kit's extra rules on the base (e8-drc-extra on the speed grade)"
+	@echo "make drc-extra   the drc check with the kit's extra rules on the base (respin-drc-extra, e8-drc-extra)"
 
 # layout stages, each reading the database of the one before
 STAGES := floorplan macros pins scan power global_place stitch detail_place cts global_route detail_route eco_timing
@@ -220,15 +220,23 @@ signoff-early: $(FLOW_DIR)/detail_place.odb
 
 # The kit's extra DRC rules, which the sign-off leaves out above 10,000 cells at a release: a copy of the
 # level's configuration with them switched on, judged on the drc check alone (about 90 minutes on the base).
+# Arguments: the configuration, its layout folder and the scratch folder.
 DRC_EXTRA_DIR = build/drc_extra$(LEVEL_SUFFIX)
-.PHONY: drc-extra
+define drc_extra_run
+	@mkdir -p $(3)
+	{ echo 'name = "$(basename $(notdir $(1)))_extra_drc"'; echo 'patience = 40'; \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' $(1); } > $(3)/config.toml
+	@grep -qx 'extra_rules = true' $(3)/config.toml \
+	  || { echo "drc-extra: $(1) holds no extra_rules setting to switch on"; exit 1; }
+	signoff run $(3)/config.toml --only drc -j 3 -D layout=$(2) --out $(3)/signoff
+endef
+.PHONY: drc-extra respin-drc-extra
 drc-extra: $(FLOW_DIR)/final.gds
-	@mkdir -p $(DRC_EXTRA_DIR)
-	{ echo 'name = "$(basename $(notdir $(SIGNOFF_CONFIG)))_extra_drc"'; echo 'patience = 40'; \
-	  sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(DRC_EXTRA_DIR)/config.toml
-	@grep -qx 'extra_rules = true' $(DRC_EXTRA_DIR)/config.toml \
-	  || { echo "drc-extra: $(SIGNOFF_CONFIG) holds no extra_rules setting to switch on"; exit 1; }
-	signoff run $(DRC_EXTRA_DIR)/config.toml --only drc -j 3 -D layout=$(FLOW_DIR) --out $(DRC_EXTRA_DIR)/signoff
+	$(call drc_extra_run,$(SIGNOFF_CONFIG),$(FLOW_DIR),$(DRC_EXTRA_DIR))
+
+# the respin's layout folder is its configuration's own
+respin-drc-extra: respin-layout
+	$(call drc_extra_run,$(RESPIN_SIGNOFF),$(RESPIN_FLOW_DIR),build/drc_extra_respin)
 
 # continuous integration: two lanes side by side, the function checks and the layout flow with the checks
 # that read its result; every check runs, and the count of both lanes closes the output
