@@ -210,6 +210,27 @@ The same five survivors (2, 14, 15, 21 and 24) stay undecided with ten
 times the time-out, and control logic reads 17 of 20 caught (one other
 proved equivalent; survivors 93, 95 and 100). The row stays open.
 
+Respin, ten times the time-out (mut-15)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The respin's ``tool:`` row had been tried with the default time-out only.
+Run mut-15, at commit d573561 with sign-off 1.6d, ran ``signoff run --only
+lock,design,bench,coverage,mutants -j 2`` on a scratch copy of the respin's
+configuration (not committed) that adds ``patience = 10``, on an empty
+output folder, beside the release candidate clean-5 and the extra-rule DRC
+run drc-x6 (1,232 s for the mutant check):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 179 s
+   OPEN  mutants      1 of 2 items passed, 1232 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+It drew the base's five survivors again (2, 14, 15, 21 and 24, the same
+sites in the patched RTL), each undecided after ten times the time-out, and
+control logic read 17 of 20 (survivors 93, 95 and 100, the base's). The row
+stays open, and its text now names this run.
+
 Control survivors
 ~~~~~~~~~~~~~~~~~
 
