@@ -131,6 +131,13 @@ The ``rtl`` check passed with a note that it is not a full proof: 490 of
 (engine 0's ``a_sum_q`` and CMAC ``k1_q`` bits among them); the ``equiv``
 check of the netlist against the synthesis is a proof.
 
+Run rtlp-1 (commit 139b77a, sign-off 1.6d) tried the check again with ten
+times the time-out: ``signoff run --only design,rtl -j 2`` on a scratch
+copy of the base's configuration (not committed) with ``patience = 10``,
+738 s. It passed with 461 of 61,949 compare points on random cycles, 29
+fewer; the rest, engine 0's CMAC ``k1_q`` bits first, are still not
+proved by the check.
+
 rsign-1 passed the same checks and also ``frozen`` (8 of 8: placement,
 base layers, clock tree, pins, pin order, outline, TopMetal1 and TopVia1
 unchanged against route-11) and the respin's goals (7 of 7, no cell added,
