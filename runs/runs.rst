@@ -94,6 +94,7 @@ e8rel-1  rb-e8, at 11a09d8           release bars, e8  +0.308 0      +0.076 --  
 ci-17    fresh clone of 505b12a      CI, 11 checks     --     --     --     --       --  --
 mut-15   respin RTL, patience 10     mutants, 25 of 30 --     --     --     --       --  --
 rtlp-1   base RTL, patience 10       rtl, 461 random   --     --     --     --       --  --
+rtlp-2   e8 RTL, patience 10         rtl, 933 random   --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

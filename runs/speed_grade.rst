@@ -179,7 +179,12 @@ two control survivors (engine 5's ``e_read`` window bound and engine 2's
 ``p_read``) were not examined in this run.
 
 The RTL check rests 1,451 of 73,094 compare points on 20,000 random cycles
-rather than a proof, against 490 of 61,949 on the base.
+rather than a proof, against 490 of 61,949 on the base. Run rtlp-2 (commit
+7f10258, sign-off 1.6d) tried the check again with ten times the time-out
+(``signoff run --only design,rtl -j 2`` on a scratch copy of the
+configuration with ``patience = 10``, not committed, 1,773 s): it passed
+with 933 of 73,094 on random cycles, engine 0's ``a_sum_q`` and CMAC
+``k1_q`` bits first; the base's check gave 461 at the same setting (rtlp-1).
 
 Better test for engine 2's saturation flag
 ------------------------------------------
