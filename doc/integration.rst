@@ -202,6 +202,11 @@ exactly the 179 pins of ``doc/pin_order.csv``, each with the direction that
 the RTL's top module gives it, and that the LEF's size is the frozen outline,
 4475.52 x 1118.88 um. It passed on hoff-1, and it fails on a copy of the views
 with one pin renamed in the LEF or in one Liberty view (``runs/release.rst``).
+Since commit d7b44db it also checks that every output's clock-to-output
+delay grows from the fast to the typical to the slow view: a fast view
+written with the slow corner's libraries loaded carries the slow delays and
+would hide hold misses at the chip. It fails on the speed grade's views with
+the slow view copied as the fast one.
 
 * The kit's extraction rules are nominal only, so the three SPEF files
   carry the same nominal parasitics (they differ in the corner's name

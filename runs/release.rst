@@ -237,3 +237,39 @@ report names the deck item ``ran 862 KLayout rules``, against 590 in the
 speed grade's sign-off without the extra rules. The base passes the kit's
 DRC with the extra rules, with no marker, in 1 hour 28 minutes. Density was not
 checked (``[decks] density`` is not set), as in every sign-off run.
+
+Extra DRC rules on the respin (drc-x6)
+--------------------------------------
+
+``make respin-drc-extra`` (commit 2ca8f96, the target's first end-to-end
+run) on the respin's GDS, laid out again that morning by ``make respin`` on
+the rebuilt base: SHA-256 3cbc3384..., byte for byte the respin GDS of
+hoff-1's manifest. The target wrote the respin's configuration with
+``extra_rules = true`` and ``patience = 40`` to
+``build/drc_extra_respin/config.toml`` and ran ``signoff run --only drc
+-j 3`` on the respin's own layout folder. It started at 06:24 beside the
+release candidate clean-5 and the mutant retry mut-15.
+
+.. code-block:: text
+
+   Rule LU.a: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 5386.65 seconds
+   PASS  drc          3 of 3 items passed, 5763 s
+           note: density was not checked
+
+==================== ============== =======
+deck                 seconds        markers
+==================== ============== =======
+extra, six parts     597 to 5,387   0
+front end, wells,    --             0
+back end
+==================== ============== =======
+
+The report's deck item reads ``ran 862 KLayout rules``, with
+``drc_violations`` 0. The first three lines come from the logs of two of
+the extra deck's parts, the last two from the run's output. The respin
+passes the kit's DRC with the extra rules, with no marker, in 1 hour 36
+minutes, so the GDS of all three (base, respin and speed grade) have now passed them
+(base drc-x4, respin drc-x6, speed grade drc-x5). Density was not checked,
+as in every sign-off run.

@@ -95,6 +95,7 @@ ci-17    fresh clone of 505b12a      CI, 11 checks     --     --     --     --  
 mut-15   respin RTL, patience 10     mutants, 25 of 30 --     --     --     --       --  --
 rtlp-1   base RTL, patience 10       rtl, 461 random   --     --     --     --       --  --
 rtlp-2   e8 RTL, patience 10         rtl, 933 random   --     --     --     --       --  --
+drc-x6   respin GDS, extra rules     drc, pass, 1 h 36 --     --     --     --       0   --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

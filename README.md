@@ -48,7 +48,7 @@ run column names the sign-off check of clean-4 that gave the figure.
 | spares | 2% of cell area, each kind within 150 um | 2.22%, worst 124.0 um on the routed DEF | clean-4 routed check |
 | router DRC, antennas | none | 0, 0 | clean-4 layout and respin |
 | DRC (IHP deck, without the extra rules) | no marker | pass | clean-4 `drc` |
-| DRC with the kit's extra rules | no marker | base: pass, 862 rules, 0 markers; respin: not run | drc-x4 (the settings of `make drc-extra`) |
+| DRC with the kit's extra rules | no marker | pass, 862 rules, 0 markers, on both | base drc-x4 (the settings of `make drc-extra`), respin drc-x6 (`make respin-drc-extra`) |
 | LVS | clean | clean | clean-4 `lvs` |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | clean-4 `electrical` |
 | gate-level simulation | every run, netlist and synthesis | 24 of 24 | clean-4 `gatesim` |
@@ -84,8 +84,10 @@ rrel-2 (respin, 30 passed), `runs/release.rst`.
 
 ### What is closed
 
-- DRC with the kit's extra rules on the base's GDS (drc-x4), which the
-  sign-off at release leaves out at this size.
+- DRC with the kit's extra rules, which the sign-off at release leaves out
+  at this size: on the base's GDS (drc-x4) and on the respin's (drc-x6,
+  `make respin-drc-extra` at commit 2ca8f96, 862 rules, 0 markers, 1 hour
+  36 minutes).
 - Timing, electrical limits, DRC with the IHP deck, LVS, equivalence,
   gate-level simulation, crossings, IR drop, power, coverage, the locked
   goals (the frozen outline too) and the record pass in the whole sign-off
@@ -104,8 +106,9 @@ rrel-2 (respin, 30 passed), `runs/release.rst`.
   drawn mutants are caught (83%, 85% needed). The five survivors change no
   output, as argued in `runs/mutants.rst`, but the sign-off's equivalence
   proofs and its analysis of idle memory pins do not decide them on this
-  design, also with five times the time-out, and retries with the same
-  sign-off version (mut-13, clean-4) drew and left the same five. No test
+  design, also with five and ten times the time-out (base mut-12p and
+  mut-14, respin mut-15), and retries with the same sign-off version
+  (mut-13, clean-4) drew and left the same five. No test
   can catch a mutant that changes no output, and neither the design nor
   the draw may change, so the row stays. The smallest own check that stands
   in is a differential simulation (`make survivor-sim`, `make
@@ -117,15 +120,10 @@ rrel-2 (respin, 30 passed), `runs/release.rst`.
   simulation over that stimulus, not a proof that no input sequence tells a
   survivor apart, and the survivor `symbol_valid_q` without reset is
   exercised only by the check's own reset runs, never by the bench.
-- **DRC with the kit's extra rules, respin.** The sign-off at release
-  leaves them out above 10,000 cells. On the base's GDS (rebuilt from an
-  empty build folder at commit 7d6a33e, byte for byte the one clean-4
-  streamed) run drc-x4 (the settings of `make drc-extra`, 1 hour 28 minutes) ran all 862
-  rules with no marker, so the base is closed. The respin's GDS, which
-  differs from it above Metal1 only, has not been run with them.
 - **RTL check compare points on random cycles.** The sign-off's RTL check
   rests 490 of 61,949 compare points of the base and 504 of 61,863 of the
-  respin on 20,000 random cycles rather than a proof. The equivalence
+  respin on 20,000 random cycles rather than a proof (461 of the base's
+  with ten times the time-out, run rtlp-1). The equivalence
   tool's proofs stand beside it: the base's routed netlist against the RTL
   (`make equiv-layout`, passed in CI) and the respin's routed netlist
   against the patched RTL through its synthesis (`make equiv-respin`, run
@@ -200,7 +198,8 @@ passes in a fresh clone of 505b12a with an empty `HOME` (ci-17).
   read-write collision in which the write has priority. None changes an
   output port in the differential simulation on the speed grade's RTL
   (runs surv-2e and surv-3e), which is a simulation and not a proof.
-- **RTL check compare points on random cycles:** 1,451 of 73,094.
+- **RTL check compare points on random cycles:** 1,451 of 73,094 (933 with
+  ten times the time-out, run rtlp-2).
 - **Not run:** a run of `make e8-signoff` in a fresh clone (esign-3 ran in
   the working checkout, on a build folder that was empty at the start of
   the session and rebuilt from committed files).
@@ -231,7 +230,7 @@ generated file.
 | `make e8-signoff` | the speed grade's whole sign-off with its scan shift, clock, pin order, floorplan and routed checks |
 | `make e8-handoff`, `make e8-handoff-manifest` | the speed grade's hand-off views and `runs/handoff_manifest_e8.txt` |
 | `make e8-rates`, `make e8-broadcast-slack` | the speed grade's rates at one to four bursts, and the scheduler's slack into each engine |
-| `make drc-extra`, `make e8-drc-extra` | the drc check with the kit's extra rules, which the sign-off at release leaves out at this size, on the base or the speed grade |
+| `make drc-extra`, `make respin-drc-extra`, `make e8-drc-extra` | the drc check with the kit's extra rules, which the sign-off at release leaves out at this size, on the base, the respin or the speed grade |
 
 ## Documents
 
