@@ -273,3 +273,53 @@ passes the kit's DRC with the extra rules, with no marker, in 1 hour 36
 minutes, so the GDS of all three (base, respin and speed grade) have now passed them
 (base drc-x4, respin drc-x6, speed grade drc-x5). Density was not checked,
 as in every sign-off run.
+
+Release 1.1 candidate from a clean checkout (clean-5)
+-----------------------------------------------------
+
+Run clean-5 cloned commit d573561 into a folder of its own under
+``/var/cache``, with an empty build folder, and ran ``make signoff
+SIGNOFF_JOBS=4``, then ``make e8-signoff``, ``make handoff`` and ``make
+e8-handoff`` in that clone, one after the other, from 06:20. The clone was
+not beside the project's own checkout at first, so the base's lock check
+read ``N/A lock: there is no ../shared/lock, so nothing was compared``.
+The locked limits were made reachable from the clone's folder before the
+respin's run started, so the respin's and the speed grade's runs compared
+the lock, and the base's lock check was run on the same clone by itself
+(``signoff run signoff/peridot_mlse.toml --only lock`` with its own
+``--out``: ``PASS lock 3 of 3 items passed``).
+
+Base and respin: ``make signoff`` exit 0 after 2 hours 44 minutes (06:20
+to 09:05), beside the extra-rule DRC run drc-x6, the mutant retry mut-15,
+the RTL check retries rtlp-1 and rtlp-2 and CI run ci-18. Synthesis gave
+87,486 cells (19,309 registers), the layout route-11's flow summary again
+(setup +0.233 ns, hold +0.088 ns, 116,183 cells, no router marker or
+antenna violation) and the base GDS byte for byte clean-4's (SHA-256
+e2827965...); the respin took 0 and 14 spare cells again, with 0 of 241
+layers below Metal1 different, and its GDS is byte for byte hoff-1's
+(SHA-256 3cbc3384...).
+
+.. code-block:: text
+
+   SIGNOFF OPEN peridot_mlse (not signed off): 28 passed; open: mutants;
+     not applicable: lock, frozen, rebuilt, levels, faults
+   SCAN SHIFT PASS
+   SURVIVOR SIM PASS: 5 mutants, 12 bench runs and 3 further runs each, no
+     output port differs from the unmutated RTL
+   survivor-sim control: the check fails on a caught mutant, as it must
+   routed layout: pass
+   241 layers below Metal1 compared, 232 of them empty in both files, 0 differ
+   SIGNOFF OPEN peridot_mlse_respin (not signed off): 30 passed; open: mutants;
+     not applicable: rebuilt, levels, faults
+   SCAN SHIFT PASS
+   SURVIVOR SIM PASS: 5 mutants, 12 bench runs and 3 further runs each, no
+     output port differs from the unmutated RTL
+
+Every figure is clean-4's. Base / respin: setup +0.329 / +0.328 ns, hold
++0.081 ns, 39 of 39 slack items, 152.1 mW, IR drop 0.765 mV (0.064%) VDD
+and 0.737 mV VSS, coverage 99.6% of lines and 99.3% of branches, mutants
+25 of 30 (83.3%) and 17 of 20 in control logic with the same five
+survivors, gate-level simulation 24 of 24, record 19 of 19 on each,
+goals 5 of 5 and 8 of 8, frozen 8 of 8 on the respin. The RTL check again
+rests 490 and 504 compare points on random cycles. Both revisions are open
+on the mutant row alone, as in release 1.0.
