@@ -323,3 +323,19 @@ survivors, gate-level simulation 24 of 24, record 19 of 19 on each,
 goals 5 of 5 and 8 of 8, frozen 8 of 8 on the respin. The RTL check again
 rests 490 and 504 compare points on random cycles. Both revisions are open
 on the mutant row alone, as in release 1.0.
+
+CI (ci-18)
+----------
+
+``.ci/run`` in a fresh clone of commit 9992479 with an empty ``HOME`` (the
+apt packages installed by the script), beside clean-5's sign-off: ``11
+passed, 0 failed``, exit 0 after 727 s (12 minutes 7 seconds). The model
+lane ran 78 tests, among them the hand-off manifest's new corner-order
+cases (a fast view with the slow delays, and views without a
+clock-to-output arc), which fail the check as they must.
+
+.. code-block:: text
+
+   === lane: 6 passed, 0 failed
+   === lane: 5 passed, 0 failed
+   11 passed, 0 failed

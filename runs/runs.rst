@@ -96,6 +96,8 @@ mut-15   respin RTL, patience 10     mutants, 25 of 30 --     --     --     --  
 rtlp-1   base RTL, patience 10       rtl, 461 random   --     --     --     --       --  --
 rtlp-2   e8 RTL, patience 10         rtl, 933 random   --     --     --     --       --  --
 drc-x6   respin GDS, extra rules     drc, pass, 1 h 36 --     --     --     --       0   --
+ci-18    fresh clone of 9992479      CI, 11 checks     --     --     --     --       --  --
+clean-5  fresh clone of d573561      make signoff      +0.329 0      +0.081 --       0   2.173
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
