@@ -339,3 +339,60 @@ clock-to-output arc), which fail the check as they must.
    === lane: 6 passed, 0 failed
    === lane: 5 passed, 0 failed
    11 passed, 0 failed
+
+Speed grade in the same clone (clean-5)
+---------------------------------------
+
+``make e8-signoff`` followed in clean-5's clone at 09:05: exit 0 after 1
+hour 28 minutes (09:05 to 10:33), with the lock compared. Synthesis gave
+138,707 cells (23,008 registers), and the layout the speed grade's GDS
+byte for byte route-13's (SHA-256 bc4d639f...).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 4793 s
+   SIGNOFF PASS peridot_mlse_e8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SCAN SHIFT PASS
+   pin_order: PASS, edge, index, pin and layer of all 179 rows as in doc/pin_order.csv
+   86 passed, 0 failed
+   routed layout: pass
+
+Every figure is esign-3's: setup +0.308 ns, hold +0.076 ns (39 of 39),
+IR drop 0.862 mV (0.072%), 223.0 mW, coverage 99.5% of lines and 97.5% of
+branches, mutants 27 of 30 (90%; 25 of 30 on the design's own bench) and
+18 of 20 in control logic, gate-level simulation 24 of 24, DRC 590 rules
+with no marker, record 18 of 18, 23,642 flops on eight chains, ``clk``
+port skew 0.133 ns slow and 0.063 ns fast, spares 2.23% with the worst
+instance 123.1 um away. The RTL check rests 1,451 of 73,094 compare points
+on random cycles, as before.
+
+The release bars were not run again in clean-5. They stand on rel-2 and
+rrel-2 (clean-4's build, base and respin, whose GDS clean-5 repeated byte
+for byte) and on e8rel-1 (the working checkout at 11a09d8, with the layout
+that clean-5 repeated), each failing on the mutant item alone.
+
+Hand-off views of release 1.1 (hoff-2, hoff-2e)
+-------------------------------------------------
+
+``make handoff`` and ``make e8-handoff`` in clean-5's clone after its
+sign-off runs (10:33 to 10:34) wrote the views of all three levels, each
+corner's Liberty view in a session of its own. The manifests were then
+written from them by the project's current check (commit d7b44db, with the
+corner order): ``runs/handoff_manifest.txt`` (base and respin, run hoff-2)
+and ``runs/handoff_manifest_e8.txt`` (run hoff-2e), each ``HANDOFF
+MANIFEST PASS``. Every file of all three levels has the size and SHA-256 of
+hoff-1 and hoff-e8, so the views repeat byte for byte from a clean
+checkout. The new check found each output's clock-to-output delay ordered
+fast < typical < slow in every level:
+
+=========== ======= ======= =======
+level       fast    typical slow
+=========== ======= ======= =======
+base        1.242   1.798   2.791
+respin      1.242   1.798   2.791
+speed grade 1.419   2.063   3.230
+=========== ======= ======= =======
+
+(the smallest clock-to-output delay over the seven output pins and buses,
+in ns).

@@ -98,6 +98,9 @@ rtlp-2   e8 RTL, patience 10         rtl, 933 random   --     --     --     --  
 drc-x6   respin GDS, extra rules     drc, pass, 1 h 36 --     --     --     --       0   --
 ci-18    fresh clone of 9992479      CI, 11 checks     --     --     --     --       --  --
 clean-5  fresh clone of d573561      make signoff      +0.329 0      +0.081 --       0   2.173
+clean-5  same clone, e8-signoff      whole run, PASS   +0.308 0      +0.076 --       0   2.929
+hoff-2   clean-5's build             hand-off views    --     --     --     --       --  --
+hoff-2e  clean-5's e8 build          hand-off views    --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
