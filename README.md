@@ -12,26 +12,62 @@ burst capture (north) and the deinterleaver (south).
 
 The routed base, picture of route-11; clean-4 rebuilt this layout with the same flow summary.
 
-**Status: release 1.0, not signed off.** Both revisions, the base and its
-metal-only respin, read `SIGNOFF OPEN` on one item, the mutant score, and
-on nothing else; neither reads `SIGNOFF PASS`. The RTL is frozen at commit
-e4285d1 (four engines). Every figure below comes from run clean-4: `make
-signoff` in a fresh clone of commit 0d21638 with nothing built and the
-lock compared, which rebuilt synthesis, the layout (the same result as
-route-11), the respin (the same as eco-2) and ran both revisions' whole
-sign-off with their scan shift, survivor and routed checks
-(`runs/release.rst`).
+**Status: release 1.1.** It holds three levels, each rebuilt from an
+empty build folder and judged by its whole sign-off in run clean-5 (a
+fresh clone of commit d573561, `make signoff` and `make e8-signoff`,
+`runs/release.rst`):
 
-The eight-engine speed grade `peridot_mlse_e8` is laid out at full size on
-its own outline and reads `SIGNOFF PASS` in its whole sign-off run
-(esign-3, commit bfbbc6d); at the release bars it fails on the mutant item
-alone. Its section below says what is closed and what is open.
+- the base, four engines, RTL frozen at commit e4285d1, and its metal-only
+  respin read `SIGNOFF OPEN` on one item, the mutant score, and on nothing
+  else; neither reads `SIGNOFF PASS`. Every figure is release 1.0's (run
+  clean-4), and both GDS are byte for byte release 1.0's;
+- the eight-engine speed grade `peridot_mlse_e8` reads `SIGNOFF PASS`
+  (clean-5, as esign-3 before it); at the release bars it fails on the
+  mutant item alone. Its section below says what is closed and what is
+  open.
+
+## Release 1.1
+
+Release 1.1 adds the speed grade to release 1.0's two revisions. Run
+clean-5 rebuilt synthesis and layout of all three levels from committed
+files in a fresh clone of d573561 and ran their whole sign-off, one after
+the other, with the lock compared (for the base in a run of its own, since
+the clone first had no locked limits beside it):
+
+| level | verdict | GDS | run |
+|---|---|---|---|
+| base | `SIGNOFF OPEN`, 28 passed, open: mutants | byte for byte clean-4's | clean-5 `make signoff` |
+| respin | `SIGNOFF OPEN`, 30 passed, open: mutants | byte for byte hoff-1's | clean-5 `make signoff` |
+| speed grade | `SIGNOFF PASS`, 30 passed | byte for byte route-13's | clean-5 `make e8-signoff` |
+
+- The hand-off views of all three (runs hoff-2 and hoff-2e, from
+  clean-5's build) repeat release 1.0's and hoff-e8's byte for byte. The
+  manifests (`runs/handoff_manifest.txt`, `runs/handoff_manifest_e8.txt`)
+  check pins, directions and outline, and now also that each output's
+  clock-to-output delay grows from the fast to the typical to the slow
+  Liberty view, as a view written with several corners loaded would not.
+- DRC with the kit's extra rules passes on all three GDS: base drc-x4,
+  respin drc-x6, speed grade drc-x5 (862 rules, no marker).
+- CI passes in a fresh clone of 9992479 with an empty `HOME` (ci-18, 11
+  of 11 checks, 12 minutes 7 seconds).
+- The release bars (`signoff run --release`) were run on the base and the
+  respin for release 1.0 (rel-2, rrel-2, clean-4's build, whose GDS
+  clean-5 repeated) and on the speed grade at 11a09d8 (e8rel-1); each
+  fails on the mutant item alone. See each level's open items.
+- The commits after d573561 add the manifest's corner-order check, the
+  target `make respin-drc-extra`, the text of the respin's pending row
+  (which names run mut-15) and records. None changes a file that synthesis
+  or layout reads, and the sign-off reads only that row's text.
+- The speed grade's outline, 4929.12 x 1232.28 um (6,074,056 um2), is
+  fixed by the project's floorplan check; it is not yet among the locked
+  limits, which name only the base's frozen outline.
 
 ## Targets and results
 
 Both revisions share the outline, the placement and every mask below
 Metal1; where the respin's figure differs it is given after a slash. The
-run column names the sign-off check of clean-4 that gave the figure.
+run column names the sign-off check of clean-4 that gave the figure; run
+clean-5 (release 1.1) gave each of these figures again.
 
 | target | specification | measured, base / respin | run |
 |---|---|---|---|
@@ -74,9 +110,10 @@ rrel-2 (respin, 30 passed), `runs/release.rst`.
   flag honoured at every symbol, rewiring only) and change 2 (STATUS bit 2
   a sticky reciprocal-saturation bit, 14 spare cells). `eco/` holds the
   RTL and bench patches, `flow/respin.tcl` the script.
-- The hand-off views of both revisions (run hoff-1, from clean-4's build):
+- The hand-off views of both revisions (run hoff-1, from clean-4's build;
+  run hoff-2 of release 1.1 repeated every file byte for byte):
   GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF
-  and SDC by mode. `runs/handoff_manifest.txt` lists every file with its
+  and SDC by mode. `runs/handoff_manifest.txt` (now written from hoff-2) lists every file with its
   size and SHA-256 and records the check that the LEF and each Liberty
   name the 179 pins of `doc/pin_order.csv` with the RTL's directions, and
   that the LEF's size is the frozen outline.
@@ -145,10 +182,13 @@ still judges only the base and the respin.
 **Status: `SIGNOFF PASS`.** The whole sign-off run esign-3 (`make
 e8-signoff` at commit bfbbc6d, on the layout rebuilt from an empty build
 folder, run rb-e8, byte for byte route-13) passed all 30 checks, with its
-scan shift, clock, pin order, floorplan and routed checks beside it. The
-release bars fail on the mutant item alone (see Open). Figures below come
-from esign-3 unless the run column says otherwise, and are recorded in
-`runs/speed_grade.rst`.
+scan shift, clock, pin order, floorplan and routed checks beside it. Run
+clean-5 repeated it in a fresh clone of d573561 with an empty build folder
+and the lock compared: the same GDS, `SIGNOFF PASS peridot_mlse_e8: 30
+passed` and every figure below again. The release bars fail on the mutant
+item alone (see Open). Figures below come from esign-3 unless the run
+column says otherwise, and are recorded in `runs/speed_grade.rst` and
+`runs/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -167,7 +207,7 @@ from esign-3 unless the run column says otherwise, and are recorded in
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) with the extra benches; 25 of 30 (83.3%) on the design's own bench, which binds at a release; control 18 of 20 | esign-3 `mutants` |
 | scan | every flop on 8 chains | 23,642 flops, SCAN SHIFT PASS | esign-3 (`make e8-scan-sim`) |
 | spares | 2% of cell area, each kind within 150 um | 2.23%, worst 123.1 um routed | esign-3 (routed check) |
-| hand-off views | LEF, Liberty for 3 corners, GDS, netlist, SPEF, SDC | manifest PASS, 179 pins, LEF = outline | hoff-e8, `runs/handoff_manifest_e8.txt` |
+| hand-off views | LEF, Liberty for 3 corners, GDS, netlist, SPEF, SDC | manifest PASS, 179 pins, LEF = outline, clock-to-output fast < typical < slow | hoff-e8, repeated by hoff-2e, `runs/handoff_manifest_e8.txt` |
 
 **Closed:** synthesis and sizing, the outline (frozen in the floorplan
 check), the floorplan, placement, routing, scan, spares, hand-off views,
@@ -177,7 +217,7 @@ rules (drc-x5). Engine 2's saturation flag
 stuck at 0, which survived at eight engines, is caught by the
 single-survivor clamp sets in `tests/cases_e8`, an extra bench of the
 configuration. CI, which runs the speed grade's fourteen bench runs,
-passes in a fresh clone of 505b12a with an empty `HOME` (ci-17).
+passes in a fresh clone of 9992479 with an empty `HOME` (ci-18).
 
 **Open:**
 
@@ -200,9 +240,8 @@ passes in a fresh clone of 505b12a with an empty `HOME` (ci-17).
   (runs surv-2e and surv-3e), which is a simulation and not a proof.
 - **RTL check compare points on random cycles:** 1,451 of 73,094 (933 with
   ten times the time-out, run rtlp-2).
-- **Not run:** a run of `make e8-signoff` in a fresh clone (esign-3 ran in
-  the working checkout, on a build folder that was empty at the start of
-  the session and rebuilt from committed files).
+- **Outline not locked:** the outline is fixed by the floorplan check and
+  the hand-off manifest, not yet by a goal of the locked limits.
 
 ## Running it
 
