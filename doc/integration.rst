@@ -224,11 +224,12 @@ What was run
 =============================================== ================================
 check                                           run
 =============================================== ================================
-whole sign-off of the base                      clean-4
-whole sign-off of the respin                    clean-4
+whole sign-off of the base                      clean-4, clean-5 (release 1.1)
+whole sign-off of the respin                    clean-4, clean-5 (release 1.1)
 release bars, base and respin                   rel-2, rrel-2
-XOR of the respin below Metal1                  clean-4
-hand-off views and their manifest check         hoff-1
+XOR of the respin below Metal1                  clean-4, clean-5
+hand-off views and their manifest check         hoff-1, hoff-2 (release 1.1)
+DRC with the kit's extra rules                  drc-x4 (base), drc-x6 (respin)
 clock trees, insertion and skew                 route-11, ``make clock-report``
 pin order                                       route-11, ``make pin-order``
 =============================================== ================================
@@ -270,4 +271,5 @@ band. ``make e8-pin-order-check`` holds the routed layout to that order.
 The feed points are written to ``signoff/peridot_mlse_e8.power.toml`` by
 the same script at the same chip pitch. The hand-off views are made by
 ``make e8-handoff`` and listed, with the same pin and outline check, in
-``runs/handoff_manifest_e8.txt`` (run hoff-e8).
+``runs/handoff_manifest_e8.txt`` (run hoff-e8; release 1.1's run hoff-2e,
+from the clean clone clean-5, repeated every file byte for byte).

@@ -414,3 +414,15 @@ seconds:
    === lane: 6 passed, 0 failed
    === lane: 5 passed, 0 failed
    11 passed, 0 failed
+
+Release 1.1 from a clean checkout (clean-5)
+-------------------------------------------
+
+Run clean-5 ran ``make e8-signoff`` in a fresh clone of d573561 after the
+base's and the respin's sign-off, on an empty build folder, with the lock
+compared: exit 0 after 1 hour 28 minutes, ``SIGNOFF PASS peridot_mlse_e8:
+30 passed``, the GDS byte for byte route-13's, and every figure of esign-3
+again (its record is in ``runs/release.rst``). ``make e8-handoff`` in the
+same clone (run hoff-2e) repeated hoff-e8's views byte for byte, and the
+manifest's new corner-order check found each output's clock-to-output
+delay ordered fast < typical < slow (smallest 1.419, 2.063 and 3.230 ns).
