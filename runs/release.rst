@@ -282,7 +282,7 @@ Run clean-5 cloned commit d573561 into a folder of its own under
 SIGNOFF_JOBS=4``, then ``make e8-signoff``, ``make handoff`` and ``make
 e8-handoff`` in that clone, one after the other, from 06:20. The clone was
 not beside the project's own checkout at first, so the base's lock check
-read ``N/A lock: there is no ../shared/lock, so nothing was compared``.
+read ``N/A`` (no locked limits found, so nothing was compared).
 The locked limits were made reachable from the clone's folder before the
 respin's run started, so the respin's and the speed grade's runs compared
 the lock, and the base's lock check was run on the same clone by itself
