@@ -117,20 +117,26 @@ def lef_view(path):
     return pins, (float(size.group(1)), float(size.group(2)))
 
 
+def balanced_block(text, start, label):
+    """The body of the group whose opening brace is at start, and the position after its closing brace."""
+    depth, position = 1, start + 1
+    while depth and position < len(text):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+        position += 1
+    if depth:
+        raise ViewError(f"an unclosed group {label}")
+    return text[start + 1:position - 1], position
+
+
 def liberty_groups(text):
     """Top-level groups of the cell: (kind, name, body), with nested groups kept in the body."""
     found = []
     for match in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text):
-        depth, position = 1, match.end()
-        while depth and position < len(text):
-            if text[position] == "{":
-                depth += 1
-            elif text[position] == "}":
-                depth -= 1
-            position += 1
-        if depth:
-            raise ViewError(f"an unclosed group {match.group(1)}({match.group(2)})")
-        found.append((match.start(), position, match.group(1), match.group(2).strip(), text[match.end():position - 1]))
+        body, position = balanced_block(text, match.end() - 1, f"{match.group(1)}({match.group(2)})")
+        found.append((match.start(), position, match.group(1), match.group(2).strip(), body))
     # keep the outermost groups only
     outer = []
     for start, end, kind, name, body in found:
@@ -183,20 +189,6 @@ def liberty_view(path):
     return pins
 
 
-def balanced_block(text, start):
-    """The body of the group whose opening brace is at start, and the position after its closing brace."""
-    depth, position = 1, start + 1
-    while depth and position < len(text):
-        if text[position] == "{":
-            depth += 1
-        elif text[position] == "}":
-            depth -= 1
-        position += 1
-    if depth:
-        raise ViewError("an unclosed timing group")
-    return text[start + 1:position - 1], position
-
-
 def clock_to_output(path):
     """Smallest clock-to-output delay of each pin or bus group: the least value of the cell_rise and
     cell_fall tables of its rising_edge arcs."""
@@ -206,11 +198,11 @@ def clock_to_output(path):
     for _kind, name, body in liberty_groups(cell_text):
         values = []
         for match in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
-            timing, _ = balanced_block(body, match.end() - 1)
+            timing, _ = balanced_block(body, match.end() - 1, f"timing() of {name}")
             if not re.search(r"\btiming_type\s*:\s*\"?rising_edge\"?\s*;", timing):
                 continue
             for table in re.finditer(r"\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{", timing):
-                table_body, _ = balanced_block(timing, table.end() - 1)
+                table_body, _ = balanced_block(timing, table.end() - 1, f"delay table of {name}")
                 found = re.search(r"\bvalues\s*\((.*?)\)\s*;", table_body, re.S)
                 if not found:
                     raise ViewError(f"{path}: a delay table of {name} without values")
