@@ -396,3 +396,11 @@ speed grade 1.419   2.063   3.230
 
 (the smallest clock-to-output delay over the seven output pins and buses,
 in ns).
+
+CI (ci-19)
+----------
+
+``.ci/run`` in a fresh clone of commit 3172b9d (after the manifest check's
+brace matcher was shared) with an empty ``HOME``, beside the release-bar
+run of the speed grade: ``11 passed, 0 failed``, exit 0 after 736 s, 78
+model tests.

@@ -101,6 +101,7 @@ clean-5  fresh clone of d573561      make signoff      +0.329 0      +0.081 --  
 clean-5  same clone, e8-signoff      whole run, PASS   +0.308 0      +0.076 --       0   2.929
 hoff-2   clean-5's build             hand-off views    --     --     --     --       --  --
 hoff-2e  clean-5's e8 build          hand-off views    --     --     --     --       --  --
+ci-19    fresh clone of 3172b9d      CI, 11 checks     --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

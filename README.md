@@ -48,8 +48,8 @@ the clone first had no locked limits beside it):
   Liberty view, as a view written with several corners loaded would not.
 - DRC with the kit's extra rules passes on all three GDS: base drc-x4,
   respin drc-x6, speed grade drc-x5 (862 rules, no marker).
-- CI passes in a fresh clone of 9992479 with an empty `HOME` (ci-18, 11
-  of 11 checks, 12 minutes 7 seconds).
+- CI passes in a fresh clone with an empty `HOME`: ci-18 at 9992479 and
+  ci-19 at 3172b9d (11 of 11 checks, about 12 minutes each).
 - The release bars (`signoff run --release`) were run on the base and the
   respin for release 1.0 (rel-2, rrel-2, clean-4's build, whose GDS
   clean-5 repeated) and on the speed grade at 11a09d8 (e8rel-1); each
@@ -217,7 +217,7 @@ rules (drc-x5). Engine 2's saturation flag
 stuck at 0, which survived at eight engines, is caught by the
 single-survivor clamp sets in `tests/cases_e8`, an extra bench of the
 configuration. CI, which runs the speed grade's fourteen bench runs,
-passes in a fresh clone of 9992479 with an empty `HOME` (ci-18).
+passes in a fresh clone of 3172b9d with an empty `HOME` (ci-19).
 
 **Open:**
 
