@@ -367,10 +367,14 @@ port skew 0.133 ns slow and 0.063 ns fast, spares 2.23% with the worst
 instance 123.1 um away. The RTL check rests 1,451 of 73,094 compare points
 on random cycles, as before.
 
-The release bars were not run again in clean-5. They stand on rel-2 and
-rrel-2 (clean-4's build, base and respin, whose GDS clean-5 repeated byte
-for byte) and on e8rel-1 (the working checkout at 11a09d8, with the layout
-that clean-5 repeated), each failing on the mutant item alone.
+Run e8rel-2 then ran ``signoff run signoff/peridot_mlse_e8.toml --release
+-j 4`` with its own ``--out`` on clean-5's build (10:37 to 11:56): ``SIGNOFF
+FAIL peridot_mlse_e8 (not signed off): 29 passed; failed: mutants``, exit 1
+after 4,729 s, as e8rel-1: 25 of 30 (83.3%, 85% needed) on the design's own
+bench, with survivors 2, 15, 22, 27 and 28, the listed miss. The base's and
+the respin's release bars were not run again in clean-5; they stand on
+rel-2 and rrel-2 (clean-4's build, whose GDS clean-5 repeated byte for
+byte), each failing on the mutant item alone.
 
 Hand-off views of release 1.1 (hoff-2, hoff-2e)
 -------------------------------------------------

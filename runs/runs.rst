@@ -102,6 +102,7 @@ clean-5  same clone, e8-signoff      whole run, PASS   +0.308 0      +0.076 --  
 hoff-2   clean-5's build             hand-off views    --     --     --     --       --  --
 hoff-2e  clean-5's e8 build          hand-off views    --     --     --     --       --  --
 ci-19    fresh clone of 3172b9d      CI, 11 checks     --     --     --     --       --  --
+e8rel-2  clean-5's e8 build          release bars, e8  +0.308 0      +0.076 --       0   2.929
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -52,8 +52,9 @@ the clone first had no locked limits beside it):
   ci-19 at 3172b9d (11 of 11 checks, about 12 minutes each).
 - The release bars (`signoff run --release`) were run on the base and the
   respin for release 1.0 (rel-2, rrel-2, clean-4's build, whose GDS
-  clean-5 repeated) and on the speed grade at 11a09d8 (e8rel-1); each
-  fails on the mutant item alone. See each level's open items.
+  clean-5 repeated) and on the speed grade at 11a09d8 (e8rel-1) and again
+  on clean-5's build (e8rel-2, 29 passed); each fails on the mutant item
+  alone. See each level's open items.
 - The commits after d573561 add the manifest's corner-order check, the
   target `make respin-drc-extra`, the text of the respin's pending row
   (which names run mut-15) and records. None changes a file that synthesis
