@@ -87,6 +87,12 @@ load_ff = 20.0
 figure = "die_area_um2"
 max = 7000000
 
+# the outline fixed at the speed grade's synthesis: 4929.12 x 1232.28 um, 4:1 at 60% starting utilization
+[[goal]]
+figure = "frozen_outline_um2"
+value = "die_area_um2"
+max = 6074100
+
 # eight engines: a burst symbol in 160 cycles, 780,000 symbols/s at 125 MHz
 [[goal]]
 figure = "bench_cycles_per_symbol"
