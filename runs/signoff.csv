@@ -23,6 +23,7 @@ peridot_mlse_e8,core_area_um2,5.93788e+06
 peridot_mlse_e8,die_area_um2,6.07406e+06
 peridot_mlse_e8,excepted_endpoints,4506
 peridot_mlse_e8,exceptions,14
+peridot_mlse_e8,frozen_outline_um2,6.07406e+06
 peridot_mlse_e8,hold_slack_ns,0.076092
 peridot_mlse_e8,max_delays_ns,8
 peridot_mlse_e8,period_ns,8
