@@ -37,7 +37,10 @@ space := $(subst x, ,x)
 
 # equivalence of the synthesized netlist with the rtl, in a real folder with the inputs one level below.
 # An x, an undriven net or a parallel case in the rtl lets the netlist take any value there.
+# EQUIV_FUNCTION_MODE holds scan_en and scan_mode low, for a reference rtl whose registers have no
+# clock gate that scan_en opens.
 EQUIV_DIR = $(realpath build)/synth/equiv
+EQUIV_FUNCTION_MODE ?=
 
 .PHONY: equiv
 equiv: $(SYNTH_NETLIST)
@@ -60,6 +63,7 @@ equiv: $(SYNTH_NETLIST)
 		"clock: [clk, apb_pclk]" \
 		"reset: {rst_n: 0, apb_presetn: 0}" \
 		"reset_cycles: 4" \
+		$(if $(EQUIV_FUNCTION_MODE),"constants: {scan_en: 0$(comma) scan_mode: 0}" "trace_vcd: difference.vcd") \
 		"control_rule: off" \
 		"hints: ['in/stages']" \
 		"threads: $(TOOL_THREADS)" \
