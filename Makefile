@@ -357,6 +357,7 @@ RESPIN_SOURCE ?= .
 # an engine count written into the patched package, for the speed grade
 RTL_ENGINES ?=
 RESPIN_PATCHES := $(sort $(wildcard eco/change*.patch)) eco/bench.patch
+RTL_PATCHES ?=
 RESPIN_TESTS := $(SIM_TESTS) known_data recip_status
 RESPIN_SIGNOFF := signoff/peridot_mlse_respin.toml
 
@@ -367,7 +368,7 @@ respin-rtl:
 	@rm -rf $(RESPIN_DIR)/staging
 	@mkdir -p $(RESPIN_DIR)/staging
 	@cp -r $(RESPIN_SOURCE)/rtl $(RESPIN_SOURCE)/tb $(RESPIN_DIR)/staging/
-	@for patch in $(RESPIN_PATCHES); do \
+	@for patch in $(RESPIN_PATCHES) $(RTL_PATCHES); do \
 	  if ! patch -p1 -d $(RESPIN_DIR)/staging --forward --batch --fuzz=0 --no-backup-if-mismatch \
 	       --reject-file=- < $$patch > $(RESPIN_DIR)/staging/patch.log 2>&1; then \
 	    cat $(RESPIN_DIR)/staging/patch.log; \
@@ -418,6 +419,8 @@ respin-handoff: respin-layout
 # base. Each e8-TARGET runs TARGET of this file on the speed grade's folders.
 E8_DIR := build/e8
 E8_CONFIG := signoff/peridot_mlse_e8.toml
+# the speed grade's own changes, applied after the respin's
+E8_PATCHES := eco/e8_power.patch
 E8_VARS = FLOW_DIR=$(E8_DIR)/flow SYNTH_DIR=$(E8_DIR)/synth \
   RTL_FILES="$(RTL_FILES:rtl/%=$(E8_DIR)/rtl/%)" TB_FILES="$(TB_FILES:tb/%=$(E8_DIR)/tb/%)" \
   SIGNOFF_CONFIG=$(E8_CONFIG) LEVEL_SUFFIX=_e8 SIM_BUILD=$(E8_DIR)/sim SIM_TESTS="$(RESPIN_TESTS)" \
@@ -429,7 +432,8 @@ E8_TARGETS := synth equiv floorplan place picture route route-picture clock-repo
 .PHONY: e8-rtl $(E8_TARGETS:%=e8-%) e8-signoff e8-handoff e8-floorplan-check
 e8-rtl:
 	@mkdir -p $(E8_DIR)
-	@flock $(E8_DIR)/rtl.lock $(MAKE) --no-print-directory respin-rtl RESPIN_DIR=$(E8_DIR) RTL_ENGINES=8
+	@flock $(E8_DIR)/rtl.lock $(MAKE) --no-print-directory respin-rtl RESPIN_DIR=$(E8_DIR) RTL_ENGINES=8 \
+	  RTL_PATCHES="$(E8_PATCHES)"
 
 $(E8_TARGETS:%=e8-%): e8-rtl
 	$(MAKE) --no-print-directory $(@:e8-%=%) $(E8_VARS)
@@ -490,3 +494,20 @@ e8-rates:
 	  fi; \
 	done; \
 	[ -z "$$failed" ] || { echo "e8-rates: no rate for bursts$$failed"; exit 1; }
+
+# where the speed grade's power goes, from a sign-off run's power and activity reports
+E8_POWER_RUN ?= build/signoff/peridot_mlse_e8
+.PHONY: e8-power-breakdown
+e8-power-breakdown:
+	python3 scripts/power_breakdown.py --signoff $(E8_POWER_RUN) --synth $(E8_DIR)/synth/$(TOP).v --layout $(E8_DIR)/flow/final.v
+
+# The speed grade's own changes keep every output as it was in function mode: the synthesized netlist of
+# the patched rtl against the rtl without them. The new clock gates open with scan_en, as every gate
+# does, where the reference's load enables do not, so scan_en and scan_mode are held low.
+E8_BEFORE_DIR := build/e8_before
+.PHONY: e8-equiv-before
+e8-equiv-before: e8-synth
+	@mkdir -p $(E8_BEFORE_DIR)
+	@flock $(E8_BEFORE_DIR)/rtl.lock $(MAKE) --no-print-directory respin-rtl RESPIN_DIR=$(E8_BEFORE_DIR) RTL_ENGINES=8
+	$(MAKE) --no-print-directory -o $(E8_DIR)/synth/$(TOP).v equiv SYNTH_DIR=$(E8_DIR)/synth \
+	  RTL_FILES="$(RTL_FILES:rtl/%=$(E8_BEFORE_DIR)/rtl/%)" EQUIV_DIR=$(realpath build)/e8/equiv_before EQUIV_FUNCTION_MODE=1

@@ -413,3 +413,85 @@ closed at eight engines before the freeze.
      - ``make e8-bench`` plays the patched RTL and bench at eight engines,
        all fourteen runs, and CI runs it.
      - Run e8-bench: 14 of 14 pass, ``FIGURE cycles_per_symbol 160.00``.
+
+Review of the speed grade's power recovery
+------------------------------------------
+
+The plan to take the speed grade from 223.0 mW to at most 200.7 mW (three
+RTL changes: operand isolation of the CMAC's indexed accumulators and of
+the pi-of-u copy, and clock gates in place of the load enables of registers
+written once a slot) was read by one reviewer who had no part in it, with
+only the specification and the plan. The reviewer worked the slot program,
+resets, scan shift and capture, and the budgets through it. The
+specification has no section of its own on resets, so the reset cases rest
+on the plan's statement that none of the changed registers has a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - By the plan's own figures the three changes save about 20 mW, to
+       about 203 mW, over the 200.7 mW target; the new gates' own clock
+       pins and the isolating cells were not deducted.
+     - high
+     - The target is judged on the routed layout by the sign-off's power
+       check, and the clock tree is examined as the next cause once the
+       RTL changes are measured. A miss after three attempts is listed
+       with the best figure.
+     - Run pchk-1 (power on pwr-4) in ``runs/power_e8.rst``.
+   * - P2
+     - The history of b and the own history are loaded from the read bus,
+       which carries a new word in about 118 of 160 cycles. Without the
+       feedback multiplexer their D inputs would follow the bus while the
+       gate is closed, the cost that changes 1 and 2 remove elsewhere.
+     - medium
+     - Both keep their load enables, and so does ``g``, whose source, the
+       shared reciprocal's output, moves in a third of the cycles. The
+       stored path metrics take the selected metric through an AND with
+       the select strobes.
+     - Register table of the power breakdown on pchk-1.
+   * - P3
+     - A gate enable must settle before the gate's own clock, which comes
+       earlier than the flops' clock below it; the reciprocal's valid and
+       survivor cross the strip, and the per-tag enables use the
+       scheduler's ``desc_b.tag``. Change 1 adds an AND to the accumulate
+       path.
+     - medium
+     - The ``g`` gate was dropped (P2). The slot-cycle enables decode the
+       engine's own ``issue_q``, not the broadcast; the per-tag enables
+       combine registered strobes with a register of the scheduler in the
+       centre column.
+     - Flow timing of pwr-4 (+0.119 ns setup, +0.077 ns hold) and the
+       sign-off's slack check at every corner and mode.
+   * - P4
+     - The isolating ANDs are logically redundant, since a register
+       samples D only when its gate opens, so neither the equivalence
+       check nor the bench can tell whether they survive synthesis.
+     - medium
+     - The isolation is written as an unconditional assignment behind the
+       gate wrapper; the power breakdown measures its effect as the D-pin
+       toggle rate of the isolated registers.
+     - D/clk of the accumulators and pi-of-u words in the breakdown on
+       pchk-1.
+   * - P5
+     - A per-tag store enable written as "select strobe and tag" would
+       overwrite a tag's metrics in idle slots if the strobe fired there.
+     - low
+     - The select, close and load strobes are registered from
+       ``desc_b.busy`` and the slot cycle, so they never fire in an idle
+       slot; the plan's table now says so.
+     - ``make e8-equiv-before`` in function mode; ``make e8-bench``.
+   * - P6
+     - Wording: "under 0.2% of cycles" holds only for the per-tag stores
+       (one slot in four); the other registers load once a slot (0.6%).
+       The winner of b is loaded in issue cycle ``PI_FIRST - 2``, after the
+       last selection.
+     - low
+     - Corrected in the record.
+     - ``runs/power_e8.rst``.

@@ -492,9 +492,37 @@ the ``d`` of survivor ``i`` in cycle ``268 + i``. Because the slot is half
 as long, the divider serves one request in 20 cycles on average at eight
 engines against one in 40 at four.
 
+From release 1.2 the speed grade also applies ``eco/e8_power.patch``, which
+changes where registers take their clock and data but nothing that an
+output port or a memory pin carries in function mode:
+
+================================== ==================================================
+register                           speed grade from release 1.2
+================================== ==================================================
+CMAC indexed accumulators          D is the accumulate sum ANDed with the write enable
+                                   of their half (index bit 2), so it stays at zero
+                                   while none of the four is written
+pi-of-u words                      D is the accumulator port ANDed with ``copy_pi``
+stored path metrics                one clock gate a tag and state, enabled by the
+                                   state's select strobe and the slot's tag; D is the
+                                   selected metric ANDed with any select strobe
+stored minima                      one clock gate a tag, enabled by the close strobe
+                                   and the slot's tag
+old metrics                        a clock gate enabled by the load strobe
+winner of b; winner and history    a clock gate each on the engine clock, enabled in
+of u                               issue cycles ``PI_FIRST - 2`` and 0
+================================== ==================================================
+
+The select, close and load strobes are registered from ``desc_b.busy`` and
+the slot cycle, so the new gates never open in an idle slot. Every new gate
+is the project's clock-gate wrapper with ``scan_en`` as its test enable, so
+shift clocks every register as before. That makes 237 clock gates in the
+speed grade against 184.
+
 The rates of the speed grade were measured by the testbench with input
 always valid and output always ready, on the RTL and bench of commit
-abc1588, which later commits leave unchanged.
+abc1588; run e8rate-2 repeats them on the RTL of release 1.2 with the same
+figures.
 Run e8-bench is ``make e8-bench``. Run e8-rates is ``make e8-rates``, which
 repeats the one-, two- and four-burst runs with the same binary and adds a
 three-burst case.

@@ -103,6 +103,11 @@ hoff-2   clean-5's build             hand-off views    --     --     --     --  
 hoff-2e  clean-5's e8 build          hand-off views    --     --     --     --       --  --
 ci-19    fresh clone of 3172b9d      CI, 11 checks     --     --     --     --       --  --
 e8rel-2  clean-5's e8 build          release bars, e8  +0.308 0      +0.076 --       0   2.929
+pwr-1    e8 power patch, first draft global route      -0.674 --     --     17,384   --  --
+pwr-2    e8 power patch, pairs       global route      -0.219 --     --     18,893   --  --
+pwr-3    pwr-2, captures in channels global route      +0.309 0      -0.028 11,281   --  --
+pwr-4    e8 power patch, halves      GDS               +0.119 0      +0.077 9,941    0   2.903
+pchk-1   sign-off checks of pwr-4    power, slack      +0.196 0      +0.074 --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
@@ -112,4 +117,5 @@ and the engine count in ``synthesis.rst``, the mutation runs in
 ``mutants.rst``, the metal-only respin in ``respin.rst``, the four-engine layout and
 its sign-off in ``closure.rst``, and the release candidate, release bars and
 hand-off views in ``release.rst``, and the eight-engine speed grade (runs
-synth-3 onwards marked e8 or naming it) in ``speed_grade.rst``.
+synth-3 onwards marked e8 or naming it) in ``speed_grade.rst``, and its
+power recovery (runs pwr-1 to pchk-1) in ``power_e8.rst``.

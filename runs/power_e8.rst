@@ -1,0 +1,195 @@
+Power of the speed grade
+========================
+
+The speed grade ``peridot_mlse_e8`` of release 1.1 draws 223.0 mW on the
+workload run at the typical corner (esign-3 on route-13, repeated by
+clean-5 on the same GDS). Release 1.2 takes it to at most 200.7 mW, 10%
+lower, with every other limit of the level held. This record gives where
+the power goes, the plan that follows from it, and the runs that carried it
+out.
+
+Where the power goes
+--------------------
+
+The tables come from ``make e8-power-breakdown`` (``scripts/power_breakdown.py``)
+on clean-5's sign-off run of the speed grade, reading the sign-off's own
+per-instance power table, its activity annotation from the workload run and
+both netlists. The instance powers add up to the sign-off's figure of
+223.03 mW.
+
+============== ======= ======== ========= ======== =====
+group          cells   internal switching total mW share
+============== ======= ======== ========= ======== =====
+clock network  5,206   23.53    18.65     42.18    18.9%
+registers      23,642  83.90    6.83      90.74    40.7%
+memories       18      34.63    0.07      34.71    15.6%
+combinational  299,188 15.58    39.81     55.40    24.8%
+============== ======= ======== ========= ======== =====
+
+By unit, each engine draws 7.6 to 8.0 mW and its CMAC 4.3 mW more, each
+bank pair 5.1 mW (4.3 mW of it in its two memories), the add-compare-select
+5.6 mW, the reciprocal 4.0 mW and the read bus 2.9 mW. The cells that
+layout adds draw 65.5 mW:
+
+================== ====== =====
+kind               cells  mW
+================== ====== =====
+clock tree         5,022  41.69
+setup repair       18,278 12.37
+design repair      7,574  8.38
+spares             3,750  2.49
+hold               1,780  0.60
+ties, scan, ports  6,400  0.02
+================== ====== =====
+
+The 18 memories are accessed as the slot program asks. Each bank pair's two
+macros together take 139.8 accesses per symbol against the program's 143
+(98 reads and 45 writes, the difference being the workload's first and last
+symbols), and the sample buffer and the winner memory draw 0.12 mW between
+them. The macros' energy per access leaves nothing to recover without
+changing the slot program.
+
+The registers split into three populations:
+
+=========================================== ====== ===== ======= ======
+registers                                   flops  mW    clock   D/clk
+=========================================== ====== ===== ======= ======
+on the free-running or engine clock, plain  6,683  49.35 >= 99%  0.146
+on that clock, load enable with feedback    2,870  13.25 >= 99%  0.004
+behind one of the 184 clock gates           13,376 25.48 0.6-52% 0.133
+=========================================== ====== ===== ======= ======
+
+Two things stand out. A register behind a gate whose D input keeps moving
+is not idle: its clock is held low, so its master latch is transparent and
+every toggle of D costs internal power. The pi-of-u words (3,072 flops,
+clock open 0.6% of cycles, 7.09 mW) and the CMAC's indexed accumulators
+(3,584 flops, clock open 5.6% of cycles, 8.53 mW) draw 2.3 to 2.4 uW a
+flop, nearly all of it from the shared bus at their D inputs. And a load
+enable register on the free-running clock costs about 4.3 uW from its clock
+pin alone, whether it loads or not. The largest such registers change in
+under 1% of cycles: the stored path metrics (640 flops, 2.72 mW), the
+winner histories (504), the old metrics (160), the reciprocals ``g`` (136)
+and the stored minima (80).
+
+The clock tree has 4,998 buffers for 23,661 sinks; 2,414 of them run at the
+full rate and draw 35.9 mW, and 1,564 drive other buffers at a mean fanout
+of 1.3 to 4.4.
+
+Plan
+----
+
+The changes are RTL changes of the speed grade alone, in
+``eco/e8_power.patch``, which ``make e8-rtl`` applies after the respin's two
+patches. None of them changes what any output port or memory pin carries in
+function mode.
+
+=== ======================================================== ================== ========
+no. change                                                   kind               expected
+=== ======================================================== ================== ========
+1   The indexed accumulators take the sum through an AND     operand isolation  -6 mW
+    with the write enable of their half (index bit 2).
+2   The pi-of-u words take the accumulator port through an   operand isolation  -6.5 mW
+    AND with ``copy_pi``.
+3   Clock gates replace the load enables of the stored path  gating structure   -5 mW
+    metrics (a gate a tag and state), the stored minima (a
+    gate a tag), the old metrics, the winners of b and u and
+    the history of u.
+=== ======================================================== ================== ========
+
+The plan was read by one reviewer who had no part in it, with only the
+specification and the plan (section "Review of the speed grade's power
+recovery" in ``doc/design_review.rst``). Three findings changed it before
+layout. The history of b, the own history and ``g`` keep their load
+enables, because their sources move in most cycles, so a gate would bring
+back the D-pin cost. The stores of the path metrics take the selected
+metric through an AND with the select strobes, for the same reason. And the
+plan's own figures reached only about 203 mW, so the clock tree is judged
+as the next cause once the RTL changes are measured.
+
+The first draft isolated each accumulator alone (3,584 AND cells) and gated
+every register in the table above. Its layout (pwr-1) and a second one with
+the review's changes and isolation by pairs (pwr-2) missed the global-route
+floor on a single path, the capture of bit 21 of bank pair 0, whose wire ran
+south round the stack through the 10 um gap at the die edge. The version with
+isolation by halves (pwr-4) routed on the stock placement script and is the
+one carried forward.
+
+Checks of the changes
+---------------------
+
+``make e8-bench`` plays the patched RTL at eight engines: 14 of 14 runs
+pass, ``FIGURE cycles_per_symbol 160.00``. Run e8rate-2 (``make e8-rates``
+with that binary) gives 480.000, 240.000, 160.000 and 160.000 cycles per
+symbol with one, two, three and four bursts, as run e8-rates did before the
+patch. ``make e8-equiv-before`` runs the
+equivalence check on the synthesized netlist of the patched RTL against the
+RTL without the patch, in function mode (``scan_en`` and ``scan_mode``
+held low, because the new gates open with ``scan_en`` and the reference's
+load enables do not).
+
+Layout runs
+-----------
+
+Synthesis of the patched RTL gives 138,034 cells and 3,552,798 um2 against
+synth-3's 138,707 and 3,557,923.
+
+======== =============================================== ================= ======= ====== =========
+run      input                                           stage reached     WNS     hold   overflow
+======== =============================================== ================= ======= ====== =========
+pwr-1    every change, one AND an accumulator            global route      -0.674  --     17,384
+pwr-2    review's changes, isolation by pairs            global route      -0.219  --     18,893
+pwr-3    pwr-2, capture registers held in their channels global route      +0.309  -0.028 11,281
+pwr-4    review's changes, isolation by halves           GDS               +0.119  +0.077 9,941
+======== =============================================== ================= ======= ====== =========
+
+WNS is the flow's worst setup slack at the slow corner after its repair at
+global route (at the end of the flow for pwr-4), hold the worst over both
+corners (not recorded where the flow stopped on setup), overflow that of the
+first global routes. pwr-3 held each bank pair's capture registers in the
+channel under their pins during global placement; that took the overflow
+back to route-13's level, but the flow stopped on a fast-corner hold miss of
+-0.028 ns against its floor of -0.02 ns, and the placement change was not
+kept because pwr-4 routed without it.
+pwr-4 has 169,772 cells and 2,903,485 um2 of cells (route-13: 171,237 and
+2,929,142), no router marker and no antenna violation.
+
+Power of pwr-4
+--------------
+
+Run pchk-1 is ``signoff run signoff/peridot_mlse_e8.toml --only
+power,slack,electrical`` on pwr-4 (14 minutes), with its own output folder.
+It passed all three checks, 39 of 39 slack items and 19 of 19 electrical
+items::
+
+    PASS  power        4 of 4 items passed, 782 s
+    figures: power_mw=199.16 period_ns=8 setup_slack_ns=0.19635 hold_slack_ns=0.073809
+
+The speed grade draws 199.16 mW, 1.5 mW under the target, so the clock tree
+settings were left as they are. The breakdown of pchk-1 against clean-5's
+sign-off of route-13:
+
+============== ============ ====== ======
+group          route-13     pwr-4  change
+============== ============ ====== ======
+clock network  42.18        34.31  -7.87
+registers      90.74        75.39  -15.35
+memories       34.71        34.71  0.00
+combinational  55.40        54.76  -0.64
+total          223.03       199.16 -23.87
+============== ============ ====== ======
+
+========================== ====== ============ ========= ============
+registers                  flops  route-13 mW  pwr-4 mW  D/clk
+========================== ====== ============ ========= ============
+pi-of-u words              3,072  7.09         0.62      0.222, 0.013
+indexed accumulators       3,584  8.53         3.95      0.202, 0.073
+stored path metrics        640    2.72         0.08
+old metrics, stored minima 240    1.08         0.03
+========================== ====== ============ ========= ============
+
+D/clk is the D pin's toggle count over clk's rising edges, before and after.
+
+The clock tree went from 5,022 cells and 41.69 mW to 4,616 cells and
+33.72 mW, because 1,096 registers left the free-running tree for gates that
+open once a slot or once in four slots. Setup repair and design repair
+draw 20.4 mW, as before.
