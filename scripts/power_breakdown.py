@@ -7,7 +7,6 @@ import sys
 from collections import defaultdict, namedtuple
 
 MAIN_CLOCK = "clk"
-FREE_RUNNING = 0.9
 RATE_TOLERANCE = 0.01
 REPORT_TOLERANCE_MW = 0.1
 SUM_TOLERANCE_MW = 1e-6
@@ -49,9 +48,15 @@ ACTIVITY_LINE = re.compile(r'set "::so::activity\(((?:[^\\)]|\\.)+)\)" \{(\S+) (
 TCL_ESCAPE = re.compile(r"\\(.)")
 CLOCKS_LINE = re.compile(r"GROUP (clock|sequential) (\S+)|CLOCK (\S+) (\S+) (\d+)")
 FIGURE_LINE = re.compile(r"FIGURE (\w+) (\S+)")
-STATEMENT_START = re.compile(r"([A-Za-z_][\w$]*)(?:\s+(\\\S+|[A-Za-z_][\w$]*)\s*\()?")
-COMMENT = re.compile(r"/\*.*?\*/|//.*")
+# an escaped name runs to the next white space and may hold ; / ( ) of its own
+STATEMENT = re.compile(r"[^;\\]*(?:\\\S*[^;\\]*)*;")
+COMMENT = re.compile(r"(\\\S*)|/\*.*?\*/|//[^\n]*", re.S)
+KEYWORD = re.compile(r"\s*(?:endmodule\s+)?([A-Za-z_][\w$]*)")
+INSTANCE = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;", re.S)
+CONNECTION = re.compile(r"\s*\.([A-Za-z_]\w*)\s*\(((?:\\\S+\s|[^()\\])*)\)\s*(?:,|\Z)")
+NET = re.compile(r"\s*(?:\\(\S+)\s|([A-Za-z_][\w$]*))\s*(?:\[\s*(\d+)\s*\])?\s*")
 INDEX = re.compile(r"\[\d+\]")
+TRACED_PINS = {"A", "X", "Y", "CLK", "GCLK"}
 VERILOG_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
                     "supply0", "supply1", "tri", "parameter", "localparam"}
 
@@ -182,36 +187,63 @@ def read_figures(path):
     return figures
 
 
-def read_netlist(path):
-    cells = {}
-    at_start = True
-    in_comment = False
+def net_of(text):
+    match = NET.fullmatch(text)
+    if not match:
+        return None
+    name = match.group(1) or match.group(2)
+    return f"{name}[{match.group(3)}]" if match.group(3) else name
+
+
+def read_netlist(path, traced=False):
     with opened(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if in_comment:
-                end = line.find("*/")
-                if end < 0:
-                    continue
-                line = line[end + 2:]
-                in_comment = False
-            if "/" in line:
-                line = COMMENT.sub("", line)
-                if "/*" in line:
-                    line, in_comment = line[:line.index("/*")], True
-            text = line.strip()
-            if not text:
+        text = handle.read()
+    if "/" in text:
+        # blank out comments but keep their newlines, so line numbers stay right
+        text = COMMENT.sub(lambda match: match.group(1) or "\n" * match.group().count("\n") or " ", text)
+
+    def where(statement):
+        body = statement.group()
+        line = text.count("\n", 0, statement.start() + len(body) - len(body.lstrip())) + 1
+        return f"{path}:{line}"
+
+    cells = {}
+    wiring = {}
+    end = 0
+    for statement in STATEMENT.finditer(text):
+        end = statement.end()
+        keyword = KEYWORD.match(statement.group())
+        if keyword and keyword.group(1) in VERILOG_KEYWORDS:
+            continue
+        instance = INSTANCE.fullmatch(statement.group())
+        if not instance:
+            raise Failure(f"{where(statement)}: unparsed statement: {statement.group().strip()[:80]}")
+        name = instance.group(2).rstrip().removeprefix("\\")
+        cells[name] = instance.group(1)
+
+        body = instance.group(3)
+        pins = {}
+        covered = 0
+        count = 0
+        for connection in CONNECTION.finditer(body):
+            covered += connection.end() - connection.start()
+            count += 1
+            if not traced or connection.group(1) not in TRACED_PINS:
                 continue
-            if at_start:
-                match = STATEMENT_START.match(text)
-                keyword = match.group(1) if match else None
-                if keyword == "endmodule":
-                    continue
-                if keyword not in VERILOG_KEYWORDS:
-                    if not match or not match.group(2):
-                        raise Failure(f"{path}:{number}: unparsed statement: {text[:80]}")
-                    cells[match.group(2).removeprefix("\\")] = keyword
-            at_start = text.endswith(";")
-    return cells
+            wired = connection.group(2)
+            net = net_of(wired)
+            if net is None and wired.strip():
+                raise Failure(f"{where(statement)}: {name} pin {connection.group(1)} is on "
+                              f"{' '.join(wired.split())[:60]}, not on a single net")
+            pins[connection.group(1)] = net
+        if covered != len(body) and body.strip():
+            raise Failure(f"{where(statement)}: unparsed connections of {name}: {' '.join(body.split())[:80]}")
+        if pins:
+            wiring[name] = (count, pins)
+
+    if text[end:].split() not in ([], ["endmodule"]):
+        raise Failure(f"{path}: unparsed text at the end: {' '.join(text[end:].split())[:80]}")
+    return cells, wiring
 
 
 def pin(activity, name):
@@ -329,12 +361,42 @@ def unit_table(power, synthesized, layout, groups, total):
 Register = namedtuple("Register", "name power clock data output clocking gate")
 
 
-def match_registers(power, activity, clocks):
+def trace_clocks(layout, wiring, sources):
+    # loads on clock nets: CLK of registers and gates, A of single-input cells (two pins, A and X or Y)
+    loads = defaultdict(list)
+    follows = {}
+    for name, (count, pins) in wiring.items():
+        cell = layout[name]
+        if cell == CLOCK_GATE or REGISTER.match(cell):
+            if pins.get("CLK"):
+                loads[pins["CLK"]].append(name)
+        elif count == 2 and pins.get("A") and (pins.get("X") or pins.get("Y")):
+            loads[pins["A"]].append(name)
+            follows[name] = pins.get("X") or pins.get("Y")
+
+    # walk each source down to the clock pins
+    owner = {}
+    for source, net in sources.items():
+        seen = {net}
+        waiting = [net]
+        while waiting:
+            for load in loads.get(waiting.pop(), ()):
+                if load in follows:
+                    if follows[load] not in seen:
+                        seen.add(follows[load])
+                        waiting.append(follows[load])
+                elif owner.setdefault(load, source) != source:
+                    raise Failure(f"{load} is clocked both from {owner[load]} and from {source} in the layout netlist")
+    return owner
+
+
+def match_registers(power, activity, clocks, layout, wiring):
     clock_rate = pin(activity, MAIN_CLOCK)[0]
-    other_rates = {name: pin(activity, name)[0] for name in clocks if name != MAIN_CLOCK}
+    ports = [MAIN_CLOCK] + [name for name in clocks if name != MAIN_CLOCK]
+    port_rates = {name: pin(activity, name)[0] for name in ports}
+    sources = {name: name for name in port_rates}
 
     gates = {}
-    by_scope = defaultdict(list)
     for name, row in power.items():
         if row[0] != CLOCK_GATE:
             continue
@@ -342,8 +404,13 @@ def match_registers(power, activity, clocks):
         duty = pin(activity, f"{name}.GATE")[1]
         rate = pin(activity, f"{name}.GCLK")[0]
         gates[gate] = {"duty": duty, "rate": rate, "registers": 0, "power": 0.0}
-        by_scope[gate.rpartition(".")[0]].append(gate)
+        output = wiring.get(name, (0, {}))[1].get("GCLK")
+        if not output:
+            raise Failure(f"clock gate {name} has no GCLK net in the layout netlist")
+        sources[gate] = output
+    owner = trace_clocks(layout, wiring, sources)
 
+    # cross-check the tracing against toggle rates
     registers = []
     for name, row in power.items():
         if not REGISTER.match(row[0]) or name.startswith("spare_"):
@@ -351,29 +418,21 @@ def match_registers(power, activity, clocks):
         rate = pin(activity, f"{name}.CLK")[0]
         data = pin(activity, f"{name}.D")[0]
         output = pin(activity, f"{name}.Q")[0]
+        source = owner.get(name)
+        if source is None:
+            raise Failure(f"register {name} is reached from no clock port and no clock gate in the layout netlist, "
+                          f"its CLK toggles at {rate / clock_rate:.4f} of {MAIN_CLOCK}")
 
-        # a register belongs to the gate of its rate in the deepest scope that holds one
-        gate = None
-        scope = name
-        while scope and gate is None:
-            scope = scope.rpartition(".")[0]
-            matches = [candidate for candidate in by_scope.get(scope, ())
-                       if abs(rate - gates[candidate]["rate"]) <= RATE_TOLERANCE * gates[candidate]["rate"]]
-            if len(matches) > 1:
-                break
-            if matches:
-                gate = matches[0]
-                gates[gate]["registers"] += 1
-                gates[gate]["power"] += row[4]
-
-        clocking = "behind a gate"
-        if rate >= FREE_RUNNING * clock_rate:
-            clocking = f"on free-running {MAIN_CLOCK}"
-        elif gate is None:
-            for clock, source in other_rates.items():
-                if FREE_RUNNING * source <= rate <= (1 + RATE_TOLERANCE) * source:
-                    clocking = f"on free-running {clock}"
-                    break
+        gate = source if source in gates else None
+        expected = gates[gate]["rate"] if gate else port_rates[source]
+        if abs(rate - expected) > RATE_TOLERANCE * clock_rate:
+            found = f"behind gate {gate} at" if gate else f"reached from no gate, only from port {source} at"
+            raise Failure(f"register {name} toggles CLK at {rate / clock_rate:.4f} of {MAIN_CLOCK} "
+                          f"but is {found} {expected / clock_rate:.4f}")
+        if gate:
+            gates[gate]["registers"] += 1
+            gates[gate]["power"] += row[4]
+        clocking = "behind a gate" if gate else f"on free-running {source}"
         registers.append(Register(name, row[4], rate / clock_rate, data / clock_rate, output / clock_rate,
                                   clocking, gate))
     return clock_rate, gates, registers
@@ -396,8 +455,8 @@ def gate_table(gates, clock_rate):
     rows.append(["total", str(len(gates)), "", "", "", "", "", "",
                  str(sum(entry["registers"] for entry in gates.values())),
                  mw(sum(entry["power"] for entry in gates.values()))])
-    return table(f"Clock gates ({CLOCK_GATE}), registers matched by GCLK rate within "
-                 f"{RATE_TOLERANCE:.0%} in the gate's own scope",
+    return table(f"Clock gates ({CLOCK_GATE}), registers traced from GCLK in the layout netlist, "
+                 f"nested gates keep their own",
                  ["gate", "count", "duty min", "duty mean", "duty max",
                   f"GCLK/{MAIN_CLOCK} min", "mean", "max", "registers", "registers mW"], rows)
 
@@ -428,10 +487,8 @@ def clocking_table(registers, clocks):
             rows.append([clocking if kind == "all" else "", kind, str(len(members)), mw(watts), share(watts, total),
                          f"{sum(member.data for member in members) / len(members):.4f}"])
 
-    unmatched = sum(1 for register in registers if register.clocking == "behind a gate" and register.gate is None)
-    return table(f"Registers by clock (free-running at {FREE_RUNNING:.0%} of {MAIN_CLOCK} or more), spares left out",
-                 ["clock", "kind", "count", "mW", "share %", f"D/{MAIN_CLOCK}"], rows, left=2) + \
-        [f"gated registers that match no gate: {unmatched}", ""]
+    return table("Registers by clock as traced in the layout netlist, spares left out",
+                 ["clock", "kind", "count", "mW", "share %", f"D/{MAIN_CLOCK}"], rows, left=2)
 
 
 def register_group_table(registers):
@@ -520,8 +577,8 @@ def main(argv=None):
         figures = read_figures(signoff / "activity" / "run.log")
         if "cycles_per_symbol" not in figures:
             raise Failure("run.log has no FIGURE cycles_per_symbol")
-        synthesized = read_netlist(arguments.synth)
-        layout = read_netlist(arguments.layout)
+        synthesized, _ = read_netlist(arguments.synth)
+        layout, wiring = read_netlist(arguments.layout, traced=True)
         check_same_run(synthesized, layout)
         activity = read_activity(signoff / "activity" / "activity.tcl")
 
@@ -539,7 +596,7 @@ def main(argv=None):
         lines = [heading, ""]
         lines += group_table(power, groups, total)
         lines += unit_table(power, synthesized, layout, groups, total)
-        clock_rate, gates, registers = match_registers(power, activity, clocks)
+        clock_rate, gates, registers = match_registers(power, activity, clocks, layout, wiring)
         lines += gate_table(gates, clock_rate)
         lines += clocking_table(registers, clocks)
         lines += register_group_table(registers)

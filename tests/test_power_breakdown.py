@@ -87,16 +87,49 @@ def verilog_name(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
 
 
-def netlist(cells, compact):
+# the engine gate drives k1_q through rebuffer7 and the nested tap gate through hold9
+ENGINE_GCLK = "\\g_engine[0].u_engine.gclk "
+LAYOUT_PINS = {
+    "clkbuf_0_clk": [("A", "clk"), ("X", "clknet_0_clk")],
+    "g_engine[0].u_engine.u_clock_gate.u_cell": [("GATE", "engine_on"), ("SCE", "scan_en"), ("CLK", "clknet_0_clk"),
+                                                 ("GCLK", ENGINE_GCLK)],
+    "rebuffer7": [("A", ENGINE_GCLK), ("X", "engine_clk[0]")],
+    "hold9": [("A", ENGINE_GCLK), ("X", "engine_clk [1]")],
+    "g_engine[0].u_engine.u_cmac.k1_q[0]$_DFF_P_": [("CLK", "engine_clk [0]")],
+    "g_engine[0].u_engine.g_taps[0].u_tap_gate.u_cell": [("GATE", "tap_on"), ("SCE", "scan_en"),
+                                                         ("CLK", "engine_clk[1]"), ("GCLK", "tap_clk")],
+    "g_engine[0].u_engine.g_taps[0].tap_q[0][1]$_DFF_P_": [("CLK", "tap_clk")],
+    "u_acs.path_metric_q[3]$_DFFE_PP0P_": [("CLK", "clknet_0_clk")],
+    "g_survivor[0].u_bank_pair.write_enable_q$_DFF_PP0_": [("CLK", "clknet_0_clk")],
+    "spare_0_flop_0_0": [("CLK", "clknet_0_clk")],
+    "_0456_": [("A", "apb_pclk"), ("Y", "apb_pclk_n")],
+    "u_apb_bridge.prdata_q[0]$_DFFE_PP0P_": [("CLK", "apb_pclk_n")],
+    "u_acs._0123_": [("A", "\\u_acs.n1 "), ("B", "n2"), ("Y", "n3")],
+    "rebuffer8_tie": [("L_HI", "n4")],
+}
+REGISTER_PINS = [("D", "n5"), ("Q", "n6"), ("RESET_B", "rst_n"), ("SCD", "n7"), ("SCE", "scan_en")]
+
+
+def synthesized_netlist(cells):
     lines = ["/* netlist of the test */", "module peridot_mlse(clk, apb_pclk);", "  input clk;", "  input apb_pclk;",
              "  wire \\u_acs.n1 ;"]
     for index, (name, cell) in enumerate(cells):
-        if compact:
-            lines.append(f" {cell} {verilog_name(name)}(.A({{n{index},")
-            lines.append("    clk}),")
-            lines.append(f"    .Y(n{index}));")
-        else:
-            lines += [f"  {cell} {verilog_name(name)} (", "    .A(clk),", f"    .Y(n{index})", "  );"]
+        lines += [f"  {cell} {verilog_name(name)} (", "    .A(clk),", f"    .Y(n{index})", "  );"]
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def layout_netlist(cells):
+    lines = ["module peridot_mlse(clk, apb_pclk);", "  input clk;", "  input apb_pclk;", "  wire [1:0] engine_clk;",
+             "  // clock tree and gates", "  wire \\u_acs.n1 ;"]
+    for name, cell in cells:
+        pins = LAYOUT_PINS.get(name, [])
+        if "df" in cell:
+            pins = pins + REGISTER_PINS
+        elif cell.startswith("RM_"):
+            pins = [("A_CLK", "clknet_0_clk"), ("A_DIN", "{n8,\n    n9}")]
+        connections = ",\n    ".join(f".{pin}({net})" for pin, net in pins)
+        lines.append(f" {cell} {verilog_name(name)}({connections});")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -130,10 +163,9 @@ def run_folder(tmp_path):
         "run workload\nFIGURE cycles_per_symbol 160.00\nFIGURE engines 1\nBENCH PASS\n")
 
     synth = tmp_path / "synth.v"
-    synth.write_text(netlist([(name, cell) for name, cell, _, _ in CELLS if cell], compact=False))
+    synth.write_text(synthesized_netlist([(name, cell) for name, cell, _, _ in CELLS if cell]))
     layout = tmp_path / "final.v"
-    layout.write_text(netlist([(name, cell) for name, _, cell, _ in CELLS if cell and name != "FILLER_0_0"],
-                              compact=True))
+    layout.write_text(layout_netlist([(name, cell) for name, _, cell, _ in CELLS if cell]))
     return signoff, synth, layout
 
 
@@ -215,11 +247,11 @@ def test_clock_gates(run_folder):
     assert row(gates, "total") == ["2", "2", "3.00"]
 
     clocking = section(output, "Registers by clock")
-    assert row(clocking, "on free-running clk") == ["all", "3", "5.50", "82.1", "0.0681"]
+    assert row(clocking, "on free-running clk") == ["all", "2", "3.50", "52.2", "0.0021"]
     assert row(clocking, "") == ["load", "enable", "($_DFFE_)", "1", "3.00", "44.8", "0.0002"]
     assert row(clocking, "on free-running apb_pclk")[:3] == ["all", "1", "0.20"]
-    assert row(clocking, "behind a gate") == ["all", "1", "1.00", "14.9", "0.0400"]
-    assert "gated registers that match no gate: 0" in output
+    assert row(clocking, "behind a gate") == ["all", "2", "3.00", "44.8", "0.1200"]
+    assert "match no gate" not in output
 
     bundles = section(output, "Register groups")
     assert row(bundles, "g_engine[].u_engine.g_taps[].tap_q[][]") == ["1", "1.00", "0", "0.1000", "0.0200", "0.0400"]
@@ -320,3 +352,103 @@ def test_group_name_without_power(run_folder):
 def test_missing_cycles_per_symbol(run_folder):
     (run_folder[0] / "activity" / "run.log").write_text("FIGURE engines 1\n")
     assert_failure(run_folder, "run.log has no FIGURE cycles_per_symbol")
+
+
+TRACE_NETLIST = r"""module trace(clk, apb_pclk);
+  input clk;
+  input apb_pclk;
+  wire [1:0] tree;
+  /* outer gate and the two
+     buffers below it */
+  sg13g2_slgcp_1 \u_outer.u_cell  (.GATE(outer_on), .SCE(scan_en), .CLK(clk), .GCLK(\u_outer.gclk ));
+  sg13g2_buf_4 clkbuf_0_u_outer (.A(\u_outer.gclk ), .X(tree[0]));
+  sg13g2_inv_2 clkload0 (.A(\u_outer.gclk ), .Y(tree[1]));
+  sg13g2_sdfrbpq_1 \u_core.a_q[0]$_DFF_P_  (.CLK(tree[0]), .D(d0), .Q(q0));
+  sg13g2_sdfrbpq_1 \u_core.a_q[1]$_DFF_P_  (.CLK(tree [0]), .D(d1), .Q(q1));
+  sg13g2_sdfrbpq_1 \u_core.b_q$_DFF_P_  (.CLK(tree[1]), .D(d2), .Q(q2));
+  // nested gate
+  sg13g2_slgcp_1 \u_core.u_inner.u_cell  (.GATE(inner_on), .SCE(scan_en), .CLK(tree[1]), .GCLK(inner_clk));
+  sg13g2_dlygate4sd3_1 hold3 (.A(inner_clk), .X(inner_clk_late));
+  sg13g2_sdfrbpq_1 \u_core.u_inner.c_q$_DFF_P_  (.CLK(inner_clk_late), .D({d3}), .Q(q3));
+  sg13g2_sdfrbpq_1 \u_free.d_q$_DFF_P_  (.CLK(clk), .D(\u_free.d;q ), .Q(q4));
+  sg13g2_nand2_1 \u_core._01_  (.A(clk), .B(q0), .Y(n5));
+  sg13g2_sdfrbpq_1 \u_core.e_q$_DFF_P_  (.CLK(n5), .D(d4), .Q(q5));
+endmodule
+"""
+
+TRACE_SOURCES = {"clk": "clk", "apb_pclk": "apb_pclk", "u_outer": "u_outer.gclk", "u_core.u_inner": "inner_clk"}
+
+
+def read_trace_netlist(tmp_path, text=TRACE_NETLIST):
+    path = tmp_path / "trace.v"
+    path.write_text(text)
+    return power_breakdown.read_netlist(path, traced=True)
+
+
+def test_trace(tmp_path):
+    layout, wiring = read_trace_netlist(tmp_path)
+    assert len(layout) == 12
+    assert wiring["u_outer.u_cell"][1]["GCLK"] == "u_outer.gclk"
+    owner = power_breakdown.trace_clocks(layout, wiring, TRACE_SOURCES)
+    assert owner == {
+        "u_outer.u_cell": "clk",
+        "u_free.d_q$_DFF_P_": "clk",
+        "u_core.a_q[0]$_DFF_P_": "u_outer",
+        "u_core.a_q[1]$_DFF_P_": "u_outer",
+        "u_core.b_q$_DFF_P_": "u_outer",
+        "u_core.u_inner.u_cell": "u_outer",
+        "u_core.u_inner.c_q$_DFF_P_": "u_core.u_inner",
+    }
+
+
+def test_bus_on_clock_pin(tmp_path):
+    text = TRACE_NETLIST.replace(".CLK(tree[0]), .D(d0)", ".CLK({tree[0], tree[1]}), .D(d0)")
+    with pytest.raises(power_breakdown.Failure,
+                       match=re.escape("trace.v:10: u_core.a_q[0]$_DFF_P_ pin CLK is on {tree[0], tree[1]}, "
+                                       "not on a single net")):
+        read_trace_netlist(tmp_path, text)
+
+
+def test_part_select_on_clock_pin(tmp_path):
+    text = TRACE_NETLIST.replace(".CLK(tree [0])", ".CLK(tree[1:0])")
+    with pytest.raises(power_breakdown.Failure, match=re.escape("trace.v:11: u_core.a_q[1]$_DFF_P_ pin CLK is on")):
+        read_trace_netlist(tmp_path, text)
+
+
+def test_unparsed_statement(tmp_path):
+    text = TRACE_NETLIST.replace("  // nested gate\n", "  sg13g2_buf_1 (.A(clk), .X(n6));\n")
+    with pytest.raises(power_breakdown.Failure, match=re.escape("trace.v:13: unparsed statement: sg13g2_buf_1 (")):
+        read_trace_netlist(tmp_path, text)
+
+
+def test_unparsed_connections(tmp_path):
+    text = TRACE_NETLIST.replace(".A(inner_clk), .X(", ".A(inner_clk) .X(")
+    with pytest.raises(power_breakdown.Failure, match=re.escape("trace.v:15: unparsed connections of hold3")):
+        read_trace_netlist(tmp_path, text)
+
+
+def test_unparsed_end(tmp_path):
+    with pytest.raises(power_breakdown.Failure, match="unparsed text at the end: endmodule sg13g2_buf_1 extra"):
+        read_trace_netlist(tmp_path, TRACE_NETLIST + "sg13g2_buf_1 extra\n")
+
+
+def test_rate_mismatch(run_folder):
+    path = run_folder[0] / "activity" / "activity.tcl"
+    pin = tcl_quote("g_engine[0].u_engine.g_taps[0].tap_q[0][1]$_DFF_P_.CLK")
+    path.write_text(path.read_text().replace(f"({pin})\" {{2.5e+07 0.05}}", f"({pin})\" {{5e+07 0.1}}"))
+    assert_failure(run_folder, "register g_engine[0].u_engine.g_taps[0].tap_q[0][1]$_DFF_P_ toggles CLK at "
+                               "0.2000 of clk but is behind gate g_engine[0].u_engine.g_taps[0].u_tap_gate at 0.1000")
+
+
+def test_gated_register_on_free_clock(run_folder):
+    layout = run_folder[2]
+    layout.write_text(layout.read_text().replace(".CLK(tap_clk)", ".CLK(clknet_0_clk)"))
+    assert_failure(run_folder, "register g_engine[0].u_engine.g_taps[0].tap_q[0][1]$_DFF_P_ toggles CLK at "
+                               "0.1000 of clk but is reached from no gate, only from port clk at 1.0000")
+
+
+def test_register_on_no_clock(run_folder):
+    layout = run_folder[2]
+    layout.write_text(layout.read_text().replace(".CLK(tap_clk)", ".CLK(tap_clk_open)"))
+    assert_failure(run_folder, "register g_engine[0].u_engine.g_taps[0].tap_q[0][1]$_DFF_P_ is reached from "
+                               "no clock port and no clock gate")
