@@ -511,3 +511,21 @@ e8-equiv-before: e8-synth
 	@flock $(E8_BEFORE_DIR)/rtl.lock $(MAKE) --no-print-directory respin-rtl RESPIN_DIR=$(E8_BEFORE_DIR) RTL_ENGINES=8
 	$(MAKE) --no-print-directory -o $(E8_DIR)/synth/$(TOP).v equiv SYNTH_DIR=$(E8_DIR)/synth \
 	  RTL_FILES="$(RTL_FILES:rtl/%=$(E8_BEFORE_DIR)/rtl/%)" EQUIV_DIR=$(realpath build)/e8/equiv_before EQUIV_FUNCTION_MODE=1
+
+# the same comparison by simulation at every output port, over the bench's runs, the extra bench runs and
+# three core resets inside a burst; the control compares the four-engine respin with the eight-engine
+# RTL, whose outputs differ, and must fail
+.PHONY: e8-diff-sim e8-diff-sim-control
+e8-diff-sim: e8-rtl
+	@mkdir -p $(E8_BEFORE_DIR)
+	@flock $(E8_BEFORE_DIR)/rtl.lock $(MAKE) --no-print-directory respin-rtl RESPIN_DIR=$(E8_BEFORE_DIR) RTL_ENGINES=8
+	python3 scripts/diff_sim.py --reference $(E8_BEFORE_DIR)/design.json --candidate $(E8_DIR)/design.json \
+	  --out build/e8_diff_sim
+
+e8-diff-sim-control: e8-rtl respin-rtl
+	@if python3 scripts/diff_sim.py --reference $(RESPIN_DIR)/design.json --candidate $(E8_DIR)/design.json \
+	    --out build/e8_diff_sim_control > build/e8_diff_sim_control.log 2>&1; then \
+	  cat build/e8_diff_sim_control.log; echo "e8-diff-sim control: the check passed two designs whose outputs differ"; exit 1; \
+	fi; \
+	grep -q "^DIFF SIM FAIL" build/e8_diff_sim_control.log || { cat build/e8_diff_sim_control.log; exit 1; }; \
+	grep -m1 "DIFFER" build/e8_diff_sim_control.log; echo "e8-diff-sim control: the check fails on designs whose outputs differ, as it must"
