@@ -117,15 +117,43 @@ one carried forward.
 Checks of the changes
 ---------------------
 
-``make e8-bench`` plays the patched RTL at eight engines: 14 of 14 runs
-pass, ``FIGURE cycles_per_symbol 160.00``. Run e8rate-2 (``make e8-rates``
-with that binary) gives 480.000, 240.000, 160.000 and 160.000 cycles per
-symbol with one, two, three and four bursts, as run e8-rates did before the
-patch. ``make e8-equiv-before`` runs the
-equivalence check on the synthesized netlist of the patched RTL against the
-RTL without the patch, in function mode (``scan_en`` and ``scan_mode``
+The equivalence check does not decide the changes. ``make
+e8-equiv-before`` compares the synthesized netlist of the patched RTL with
+the RTL without the patch, in function mode (``scan_en`` and ``scan_mode``
 held low, because the new gates open with ``scan_en`` and the reference's
-load enables do not).
+load enables do not). Run eqb-1 ended after its time-out of 3,600 s without
+an answer (exit 2): 1,620 registers found no partner, since the stored
+metrics were an indexed array in the reference and are registers of their
+own behind the new gates, and 1,888 compare points rest on them:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share
+     at 3333 s; no-proof no relation between the registers was found
+
+An earlier draft of the patch had gated the bank pairs' write data
+registers as well; the same check found its write data at the memories'
+``A_DIN`` pins different in cycles without a write, which no output sees but
+which is a change at a memory pin, so that gate was taken out before any
+layout. A second run of the draft without that gate, but also without
+``scan_en`` held low, again reported a difference at an ``A_DIN`` pin and
+named the new winner gate as the suspect. The new gates open with
+``scan_en`` where the reference's load enables do not, so the check was
+moved to function mode; that cause was not confirmed on its own.
+
+The changes therefore rest on simulation, which is not a proof. ``make
+e8-bench`` plays the patched RTL at eight engines: 14 of 14 runs pass,
+``FIGURE cycles_per_symbol 160.00``. Run e8rate-2 (``make e8-rates`` with
+that binary) gives 480.000, 240.000, 160.000 and 160.000 cycles per symbol
+with one, two, three and four bursts, as run e8-rates did before the patch.
+Run dsim-1 (``make e8-diff-sim``, ``scripts/diff_sim.py``) builds the RTL
+before and after the patch under the survivor check's wrapper, which logs
+every output port at every change, and plays the bench's 12 runs, the speed
+grade's four extra bench runs and three runs with a core reset inside a
+burst on both: ``DIFF SIM PASS: 19 runs, 12 of them the bench's, no output
+port differs``. Its control (``make e8-diff-sim-control``, the four-engine
+respin against the speed grade) fails as it must, on ``apb_prdata`` in the
+first register read of every run.
 
 Layout runs
 -----------
