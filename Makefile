@@ -240,7 +240,7 @@ respin-drc-extra: respin-layout
 
 # continuous integration: two lanes side by side, the function checks and the layout flow with the checks
 # that read its result; every check runs, and the count of both lanes closes the output
-CI_FUNCTION := design bench8 e8bench survivors model
+CI_FUNCTION := design bench8 e8bench e8diff survivors model
 CI_LAYOUT := flow early floorplan-check routed-check equiv scan
 CI_AFTER_FLOW := early floorplan-check routed-check equiv scan
 CI_CHECKS := $(CI_FUNCTION) $(CI_LAYOUT)
@@ -281,6 +281,9 @@ ci-bench8: bench-e8
 
 # the speed grade's RTL and bench, all fourteen runs at eight engines
 ci-e8bench: e8-bench
+
+# the speed grade's RTL against its RTL before the power patch, at every output port
+ci-e8diff: e8-diff-sim
 
 ci-survivors: survivor-sim
 
