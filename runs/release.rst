@@ -408,3 +408,59 @@ CI (ci-19)
 brace matcher was shared) with an empty ``HOME``, beside the release-bar
 run of the speed grade: ``11 passed, 0 failed``, exit 0 after 736 s, 78
 model tests.
+
+Release 1.1 beside the locked limits (clean-6)
+----------------------------------------------
+
+The speed grade's outline became a goal of its locked limits
+(``frozen_outline_um2``, die area at most 6,074,100 um\ :sup:`2`), copied in
+by commit 2234bb2; ``signoff lock`` passed for the three configurations.
+Run clean-6 cloned 2234bb2 into ``/var/cache/clean-6``, where the locked
+limits lie beside the clone from the start, with an empty build folder, and
+ran ``make signoff SIGNOFF_JOBS=4`` from 14:55 and ``make e8-signoff
+SIGNOFF_JOBS=4`` from 15:40 side by side, each followed by its hand-off
+views. Every run compared the lock (``PASS lock``).
+
+.. code-block:: text
+
+   SIGNOFF OPEN peridot_mlse (not signed off): 29 passed; open: mutants;
+     not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN peridot_mlse_respin (not signed off): 30 passed; open: mutants;
+     not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL peridot_mlse_e8 (not signed off): 29 passed; failed: record;
+     not applicable: frozen, rebuilt, levels, faults
+   FAIL  record       17 of 18 items passed, 0 s
+         fail listed: 1 figures are not in runs/signoff.csv (--record writes them): frozen_outline_um2
+
+The base and the respin read as in clean-5, with the lock now compared in
+the base's own run: 29 passed where clean-5 had 28 and the lock ``N/A``.
+The speed grade's goal was met (``goals`` 6 of 6, ``frozen_outline_um2`` =
+6,074,056 um\ :sup:`2`), but the record had no figure for the new goal,
+as the base's record had none when its outline joined the limits for
+release 1.0. Run orec-1 (``--only placement,goals,record --record`` on
+clean-6's speed grade) wrote that one line, and commit a3f90fc adds it on
+top of 2234bb2. Run rchk-1 at a3f90fc, in the same clone, then read
+``PASS record 8 of 8`` (with bench, placement and goals, 60 s). Every
+other item of the speed grade's run had passed, so release 1.1 is commit
+a3f90fc.
+
+=========== ================================ ======================== ===============
+level       verdict                          GDS (SHA-256)            as
+=========== ================================ ======================== ===============
+base        ``SIGNOFF OPEN``, 29 passed      e2827965...              clean-4, clean-5
+respin      ``SIGNOFF OPEN``, 30 passed      3cbc3384...              hoff-1, clean-5
+speed grade record alone, then PASS (rchk-1) bc4d639f...              route-13, clean-5
+=========== ================================ ======================== ===============
+
+Every figure is clean-5's within the record's 2%: base setup +0.329 ns,
+respin +0.328 ns, hold +0.081 ns, 152.1 mW; speed grade setup +0.308 ns,
+hold +0.076 ns, 223.0 mW. The mutant score is 25 of 30 on the base and the
+respin with the same five survivors (the check now reports two other drawn
+mutants proved equivalent), and 27 of 30 on the speed grade. SCAN SHIFT
+PASS, the survivor simulation, the routed checks, the XOR below Metal1 (0
+of 241 layers differ), the speed grade's pin order (179 of 179) and
+floorplan check (86 of 86) all passed. The base's and the speed grade's
+hand-off views are byte for byte clean-5's (hoff-2, hoff-2e). The whole
+``make signoff`` took 2 hours 57 minutes and ``make e8-signoff`` 1 hour 27
+minutes, beside each other and beside the power work of release 1.2, with
+38 GB of memory used at the peak.

@@ -108,6 +108,11 @@ pwr-2    e8 power patch, pairs       global route      -0.219 --     --     18,8
 pwr-3    pwr-2, captures in channels global route      +0.309 0      -0.028 11,281   --  --
 pwr-4    e8 power patch, halves      GDS               +0.119 0      +0.077 9,941    0   2.903
 pchk-1   sign-off checks of pwr-4    power, slack      +0.196 0      +0.074 --       --  --
+clean-6  fresh clone of 2234bb2      whole runs, 3     +0.308 0      +0.076 --       0   2.929
+orec-1   clean-6's e8 build          record, outline   --     --     --     --       --  --
+rchk-1   clean-6's e8 at a3f90fc     bench, record     --     --     --     --       --  --
+ci-20    fresh clone of 22a3671      CI, 12 checks     --     --     --     --       --  --
+prec-1   pwr-4 rebuilt in build/e8   record, 9 checks  +0.196 0      +0.074 --       --  2.903
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
