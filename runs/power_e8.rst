@@ -221,3 +221,94 @@ The clock tree went from 5,022 cells and 41.69 mW to 4,616 cells and
 33.72 mW, because 1,096 registers left the free-running tree for gates that
 open once a slot or once in four slots. Setup repair and design repair
 draw 20.4 mW, as before.
+
+Record and sign-off
+-------------------
+
+Run prec-1 (``--only bench,size,placement,routing,power,slack,constrained,
+exceptions,goals,record --record``, 19 minutes) wrote the 17 figures of the
+new layout to ``runs/signoff.csv``. Run psign-1 is ``make e8-signoff
+SIGNOFF_JOBS=4`` at commit e65629b on the same layout (89 minutes, beside
+the release bars):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5055 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peridot_mlse_e8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SCAN SHIFT PASS
+   pin_order: PASS, edge, index, pin and layer of all 179 rows as in doc/pin_order.csv
+   FAIL engine 2 beside its stack: median x 252.7 um, stack centre 1279.8 um, half pitch 242.9 um
+   79 passed, 7 failed
+
+============================ =========================== ===========================
+figure                       release 1.1 (esign-3)       release 1.2 (psign-1)
+============================ =========================== ===========================
+power, workload, typical     223.0 mW                    199.16 mW
+clock network                42.18 mW                    34.31 mW
+registers                    90.74 mW                    75.39 mW
+memories                     34.71 mW                    34.71 mW
+combinational                55.40 mW                    54.76 mW
+synthesized cells            138,689                     138,016
+placed and routed cells      171,237                     169,772
+cell area                    2.929 mm2                   2.903 mm2
+setup, hold (39 of 39)       +0.308 ns, +0.076 ns        +0.196 ns, +0.074 ns
+static IR drop               0.862 mV (0.072%)           0.807 mV (0.067%)
+wire length                  10.36 m                     10.63 m
+mutants, all and own bench   27 and 25 of 30             28 and 26 of 30
+control mutants              18 of 20                    18 of 20
+coverage, lines and branches 99.5%, 97.5%                99.5%, 97.5%
+floorplan check              86 of 86                    79 of 86
+============================ =========================== ===========================
+
+The mutants were drawn again from the patched RTL. Two survive on every
+bench (the base's ``symbol_valid_q`` without reset and bank a's memory
+enable stuck at 1, both argued in ``runs/mutants.rst`` to change no
+output), and two more only on the design's own bench, so the release bars
+count 26 of 30 (86.7%, 85% needed). Control logic keeps the two survivors
+of release 1.1's draw, numbered 92 and 95 here (93 and 96 there): engine
+5's e read window with its lower bound stuck at 1 and engine 2's
+``p_read`` stuck at 1, both argued in ``runs/speed_grade.rst`` to add
+reads whose words no engine loads. Run surv-4e (``scripts/survivor_sim/run.py
+--design build/e8/design.json --mutants e93,e96``) repeats their
+differential simulation on the patched RTL: ``SURVIVOR SIM PASS: 2
+mutants, 12 bench runs and 4 further runs each, no output port differs
+from the unmutated RTL``, which is a simulation and not a proof. Both scores pass their bars, so no
+new test was written in this work. The RTL check
+rests 1,469 of 73,094 compare points on random cycles (1,451 before).
+
+The floorplan check fails. Engines 0 to 6 are not beside their own
+stacks: engine 0 lies beside stack 1, engine 1 beside stack 2, engine 2
+beside stack 0, engine 3 toward the centre column, engines 4 and 5 have
+swapped, and engines 6 and 7 both lie beside stack 7. Global placement
+seeds each engine beside its stack, but nothing holds it there, and on the
+patched netlist the routability passes (four rounds against route-13's
+three, with the routing estimate's top 1% at 1.39 of the target against
+1.25) spread the cells and left the engines permuted. Every engine reads
+all eight read buses, so the only pull toward its own stack is its write
+path and its own history. Timing and every sign-off check pass on this
+placement, and the wire length is 2.6% higher. The plan keeps the
+arrangement that closed at eight engines, so release 1.2 is not at every
+target until a layout that holds each engine to its column is signed off.
+
+Release bars (prel-1)
+---------------------
+
+``signoff run signoff/peridot_mlse_e8.toml --release -j 3`` with its own
+``--out``, beside psign-1 (110 minutes):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 6586 s
+           note: survivor 26 (all): .../e8/rtl/mlse_cmac.sv:367: g_engine[5].u_engine.u_cmac.narrow stuck at 0
+           note: survivor 27 (all): .../e8/rtl/mlse_cmac.sv:456: g_engine[2].u_engine.u_cmac.saturated_q stuck at 0
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peridot_mlse_e8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At the release bars only the design's own bench counts, so the two
+mutants that only the extra benches catch (the respin's run
+``recip_status`` and the clamp set ``even``) survive beside 2, 15, 92 and
+95. The score is 26 of 30 (86.7%, 85% needed) and control 18 of 20, so the
+speed grade passes its release bars for the first time; release 1.1's draw
+had scored 25 of 30 (e8rel-1, e8rel-2).

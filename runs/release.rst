@@ -464,3 +464,20 @@ hand-off views are byte for byte clean-5's (hoff-2, hoff-2e). The whole
 ``make signoff`` took 2 hours 57 minutes and ``make e8-signoff`` 1 hour 27
 minutes, beside each other and beside the power work of release 1.2, with
 38 GB of memory used at the peak.
+
+CI (ci-20, ci-21)
+-----------------
+
+``.ci/run`` in a fresh clone with an empty ``HOME``, beside the sign-off
+runs of release 1.2. Run ci-20 at commit 22a3671, which became f00dfc9 when
+the record line of release 1.1 was placed under it (the files differ only
+in ``runs/signoff.csv``, which CI does not read): ``12 passed, 0 failed``
+in 986 s. Run ci-21 at 24fd933: ``12 passed, 0 failed`` in 918 s. The
+function lane now also runs the speed grade's differential simulation
+against its RTL before the power patch, and the model lane 105 tests.
+
+.. code-block:: text
+
+   === e8diff passed
+   === lane: 6 passed, 0 failed
+   12 passed, 0 failed

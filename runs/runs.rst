@@ -113,6 +113,9 @@ orec-1   clean-6's e8 build          record, outline   --     --     --     --  
 rchk-1   clean-6's e8 at a3f90fc     bench, record     --     --     --     --       --  --
 ci-20    fresh clone of 22a3671      CI, 12 checks     --     --     --     --       --  --
 prec-1   pwr-4 rebuilt in build/e8   record, 9 checks  +0.196 0      +0.074 --       --  2.903
+psign-1  pwr-4 rebuilt, e65629b      whole run, e8     +0.196 0      +0.074 --       0   2.903
+ci-21    fresh clone of 24fd933      CI, 12 checks     --     --     --     --       --  --
+prel-1   psign-1's build             release bars, e8  +0.196 0      +0.074 --       0   2.903
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
@@ -123,4 +126,5 @@ and the engine count in ``synthesis.rst``, the mutation runs in
 its sign-off in ``closure.rst``, and the release candidate, release bars and
 hand-off views in ``release.rst``, and the eight-engine speed grade (runs
 synth-3 onwards marked e8 or naming it) in ``speed_grade.rst``, and its
-power recovery (runs pwr-1 to pchk-1) in ``power_e8.rst``.
+power recovery (runs pwr-1 to pchk-1, prec-1, psign-1 and prel-1) in
+``power_e8.rst``.

@@ -12,63 +12,86 @@ burst capture (north) and the deinterleaver (south).
 
 The routed base, picture of route-11; clean-4 rebuilt this layout with the same flow summary.
 
-**Status: release 1.1.** It holds three levels, each rebuilt from an
-empty build folder and judged by its whole sign-off in run clean-5 (a
-fresh clone of commit d573561, `make signoff` and `make e8-signoff`,
-`runs/release.rst`):
+**Status: release 1.1 (commit a3f90fc), with release 1.2 of the speed grade
+a candidate that is not yet at every target.** It holds three levels, each
+rebuilt from an empty build folder and judged by its whole sign-off:
 
 - the base, four engines, RTL frozen at commit e4285d1, and its metal-only
   respin read `SIGNOFF OPEN` on one item, the mutant score, and on nothing
-  else; neither reads `SIGNOFF PASS`. Every figure is release 1.0's (run
-  clean-4), and both GDS are byte for byte release 1.0's;
-- the eight-engine speed grade `peridot_mlse_e8` reads `SIGNOFF PASS`
-  (clean-5, as esign-3 before it); at the release bars it fails on the
-  mutant item alone. Its section below says what is closed and what is
-  open.
+  else; neither reads `SIGNOFF PASS`. Every figure is release 1.0's, and
+  both GDS are byte for byte release 1.0's (run clean-6, release 1.1);
+- the eight-engine speed grade `peridot_mlse_e8` of release 1.2 draws
+  199.16 mW against release 1.1's 223.0 mW and reads `SIGNOFF PASS`, but
+  the project's floorplan check fails on its placement (7 engines of 8 not
+  beside their own stacks), so release 1.2 is not at every target yet. Its
+  section below says what is closed and what is open, with release 1.1's
+  figures beside release 1.2's.
+
+## Release 1.2
+
+Release 1.2 recovers the speed grade's power: 199.16 mW on the workload
+run at the typical corner, against 223.0 mW and the target of at most
+200.7 mW, with every limit of its locked file held. Its whole sign-off
+(psign-1) and its release bars (prel-1) both read `SIGNOFF PASS
+peridot_mlse_e8: 30 passed`, at commit e65629b. It is not yet at every
+target: the project's floorplan check fails on its placement (see the
+speed grade's open items), and no clean-clone run has repeated it yet. The
+base and the respin are release 1.1's, unchanged. The changes are three RTL changes of
+the speed grade alone, in `eco/e8_power.patch`, which `make e8-rtl`
+applies after the respin's two: operand isolation of the CMAC's indexed
+accumulators and of the pi-of-u copy, and clock gates for registers
+written once a slot. `runs/power_e8.rst` gives where the power went, the
+plan, its review and the runs; `doc/design_review.rst` the review's
+findings P1 to P6.
+
+| group | release 1.1 (clean-5) | release 1.2 (pchk-1, psign-1) |
+|---|---|---|
+| clock network | 42.18 mW | 34.31 mW |
+| registers | 90.74 mW | 75.39 mW |
+| memories | 34.71 mW | 34.71 mW |
+| combinational | 55.40 mW | 54.76 mW |
+| total | 223.03 mW | 199.16 mW |
+
+The equivalence check does not decide the changes (run eqb-1, no answer
+after 3,600 s with 1,620 registers unpaired), so they rest on simulation,
+which is not a proof: the locked bench at eight engines (14 of 14 runs,
+160 cycles per symbol) and `make e8-diff-sim`, which plays 19 runs on the
+RTL before and after the patch and finds no output port that differs.
 
 ## Release 1.1
 
-Release 1.1 adds the speed grade to release 1.0's two revisions. Run
-clean-5 rebuilt synthesis and layout of all three levels from committed
-files in a fresh clone of d573561 and ran their whole sign-off, one after
-the other, with the lock compared (for the base in a run of its own, since
-the clone first had no locked limits beside it):
+Release 1.1 is commit a3f90fc: commit 2234bb2, which made the speed
+grade's outline (4929.12 x 1232.28 um, 6,074,056 um2) a goal of its locked
+limits, and the record line of that goal's figure. Run clean-6 rebuilt
+synthesis and layout of all three levels from committed files in a fresh
+clone of 2234bb2 placed beside the locked limits, and ran their whole
+sign-off with the lock compared in each run:
 
 | level | verdict | GDS | run |
 |---|---|---|---|
-| base | `SIGNOFF OPEN`, 28 passed, open: mutants | byte for byte clean-4's | clean-5 `make signoff` |
-| respin | `SIGNOFF OPEN`, 30 passed, open: mutants | byte for byte hoff-1's | clean-5 `make signoff` |
-| speed grade | `SIGNOFF PASS`, 30 passed | byte for byte route-13's | clean-5 `make e8-signoff` |
+| base | `SIGNOFF OPEN`, 29 passed, open: mutants | byte for byte clean-4's | clean-6 `make signoff` |
+| respin | `SIGNOFF OPEN`, 30 passed, open: mutants | byte for byte hoff-1's | clean-6 `make signoff` |
+| speed grade | 29 passed, failed: record (the new goal's figure missing); `PASS record` at a3f90fc | byte for byte route-13's | clean-6 `make e8-signoff`, orec-1, rchk-1 |
 
-- The hand-off views of all three (runs hoff-2 and hoff-2e, from
-  clean-5's build) repeat release 1.0's and hoff-e8's byte for byte. The
-  manifests (`runs/handoff_manifest.txt`, `runs/handoff_manifest_e8.txt`)
-  check pins, directions and outline, and now also that each output's
-  clock-to-output delay grows from the fast to the typical to the slow
-  Liberty view, as a view written with several corners loaded would not.
+- The speed grade met the new goal (6,074,056 um2); its record lacked the
+  figure, as the base's did when its outline joined the limits for release
+  1.0. Run orec-1 wrote it, commit a3f90fc holds it, and run rchk-1 at
+  a3f90fc reads `PASS record 8 of 8`. Every other item of the run passed.
+- Every figure is clean-5's within the record's 2% (`runs/release.rst`).
+  The hand-off views of the base and the speed grade are byte for byte
+  release 1.1's earlier ones (hoff-2, hoff-2e).
 - DRC with the kit's extra rules passes on all three GDS: base drc-x4,
   respin drc-x6, speed grade drc-x5 (862 rules, no marker).
-- CI passes in a fresh clone with an empty `HOME`: ci-18 at 9992479 and
-  ci-19 at 3172b9d (11 of 11 checks, about 12 minutes each).
 - The release bars (`signoff run --release`) were run on the base and the
-  respin for release 1.0 (rel-2, rrel-2, clean-4's build, whose GDS
-  clean-5 repeated) and on the speed grade at 11a09d8 (e8rel-1) and again
-  on clean-5's build (e8rel-2, 29 passed); each fails on the mutant item
-  alone. See each level's open items.
-- The commits after d573561 add the manifest's corner-order check, the
-  target `make respin-drc-extra`, the text of the respin's pending row
-  (which names run mut-15) and records. None changes a file that synthesis
-  or layout reads, and the sign-off reads only that row's text.
-- The speed grade's outline, 4929.12 x 1232.28 um (6,074,056 um2), is
-  fixed by the project's floorplan check; it is not yet among the locked
-  limits, which name only the base's frozen outline.
+  respin for release 1.0 (rel-2, rrel-2) and on release 1.1's speed grade
+  (e8rel-1, e8rel-2); each fails on the mutant item alone.
 
 ## Targets and results
 
 Both revisions share the outline, the placement and every mask below
 Metal1; where the respin's figure differs it is given after a slash. The
-run column names the sign-off check of clean-4 that gave the figure; run
-clean-5 (release 1.1) gave each of these figures again.
+run column names the sign-off check of clean-4 that gave the figure; runs
+clean-5 and clean-6 (release 1.1) gave each of these figures again.
 
 | target | specification | measured, base / respin | run |
 |---|---|---|---|
@@ -180,69 +203,80 @@ base's stage scripts lay it out on its own outline (`make e8-synth`,
 `e8-place`, `e8-route`); `rtl/` and `tb/` are untouched, and `make signoff`
 still judges only the base and the respin.
 
-**Status: `SIGNOFF PASS`.** The whole sign-off run esign-3 (`make
-e8-signoff` at commit bfbbc6d, on the layout rebuilt from an empty build
-folder, run rb-e8, byte for byte route-13) passed all 30 checks, with its
-scan shift, clock, pin order, floorplan and routed checks beside it. Run
-clean-5 repeated it in a fresh clone of d573561 with an empty build folder
-and the lock compared: the same GDS, `SIGNOFF PASS peridot_mlse_e8: 30
-passed` and every figure below again. The release bars fail on the mutant
-item alone (see Open). Figures below come from esign-3 unless the run
-column says otherwise, and are recorded in `runs/speed_grade.rst` and
-`runs/release.rst`.
+From release 1.2 the speed grade also applies `eco/e8_power.patch`
+(operand isolation and clock gates, see Release 1.2). Release 1.1's speed
+grade, without that patch, stays buildable from its release commit a3f90fc.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput | at most 160 cycles per symbol, exactly 8 engines | 160 x 8 = 1,280; 480, 240, 160, 160 at 1 to 4 bursts | esign-3 `bench`, `goals`; e8-rates |
-| cells | 270,000 setting; sign-off fits this machine to about 150,000 | 134,345 synthesized (138,689 with buffers and ties), 171,237 placed and routed | esign-3 `size`, `placement` |
-| die area | at most 7 mm2, 4:1, 60% starting utilization | 4929.12 x 1232.28 um, 6.074 mm2, 59.93% | esign-3 `goals`, floorplan check |
-| floorplan | stacks alternating north and south at one pitch, each engine beside its stack, base pin order | floorplan check 86 of 86, pin order 179 of 179 | esign-3 (`make e8-signoff`) |
-| core clock, 125 MHz | no negative slack, every mode and corner | setup +0.308 ns, hold +0.076 ns (39 of 39) | esign-3 `slack` |
-| scheduler broadcast | positive slack into every engine | +0.260 ns at worst (engine 0) | route-13 `make e8-broadcast-slack` |
-| static IR drop | 3% per rail | 0.072% (0.862 mV) | esign-3 `ir` |
-| power | -- | 223.0 mW (workload, typical) | esign-3 `power` |
-| DRC (IHP deck without the extra rules), LVS, routing, antennas | clean | pass (590 rules, 0 markers) | esign-3 |
-| DRC with the kit's extra rules | no marker | pass, 862 rules, 0 markers | drc-x5 (the settings of `make e8-drc-extra`) |
-| gate-level simulation, equivalence, crossings | pass | 24 of 24, pass, 8 of 8 | esign-3 |
-| coverage | 90% | 99.5% lines, 97.5% branches | esign-3 `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) with the extra benches; 25 of 30 (83.3%) on the design's own bench, which binds at a release; control 18 of 20 | esign-3 `mutants` |
-| scan | every flop on 8 chains | 23,642 flops, SCAN SHIFT PASS | esign-3 (`make e8-scan-sim`) |
-| spares | 2% of cell area, each kind within 150 um | 2.23%, worst 123.1 um routed | esign-3 (routed check) |
-| hand-off views | LEF, Liberty for 3 corners, GDS, netlist, SPEF, SDC | manifest PASS, 179 pins, LEF = outline, clock-to-output fast < typical < slow | hoff-e8, repeated by hoff-2e, `runs/handoff_manifest_e8.txt` |
+**Status: `SIGNOFF PASS`, floorplan check open.** The whole sign-off run psign-1 (`make e8-signoff
+SIGNOFF_JOBS=4` at commit e65629b, on the layout of run pwr-4 rebuilt in
+`build/e8`, GDS d207f45e...) passed all 30 checks: `SIGNOFF PASS peridot_mlse_e8: 30 passed`. Of the checks that the target runs after it, scan shift, pin order and the routed check pass, and the floorplan check fails (see Open). Its record (run prec-1)
+holds the new figures. The release bars (run prel-1, `signoff run --release`) read `SIGNOFF PASS peridot_mlse_e8: 30 passed` as well: the mutants drawn from the patched RTL score 26 of 30 (86.7%) on the design's own bench, where release 1.1's draw scored 25. Release
+1.1's figures come from esign-3, repeated by clean-5 and clean-6 on the same
+GDS (bc4d639f...); the records are `runs/power_e8.rst`,
+`runs/speed_grade.rst` and `runs/release.rst`.
 
-**Closed:** synthesis and sizing, the outline (frozen in the floorplan
-check), the floorplan, placement, routing, scan, spares, hand-off views,
-the record (`runs/signoff.csv`, runs erec-1 and erec-2) and every check of
-the whole sign-off (esign-3, `SIGNOFF PASS`), and DRC with the kit's extra
-rules (drc-x5). Engine 2's saturation flag
-stuck at 0, which survived at eight engines, is caught by the
-single-survivor clamp sets in `tests/cases_e8`, an extra bench of the
-configuration. CI, which runs the speed grade's fourteen bench runs,
-passes in a fresh clone of 3172b9d with an empty `HOME` (ci-19).
+| target | specification | release 1.2 | release 1.1 | run (1.2) |
+|---|---|---|---|---|
+| power (workload, typical) | at most 200.7 mW for release 1.2 | **199.16 mW** | 223.0 mW | psign-1 `power` (pchk-1, prec-1) |
+| throughput | at most 160 cycles per symbol, exactly 8 engines | 160 x 8 = 1,280; 480, 240, 160, 160 at 1 to 4 bursts | the same | psign-1 `bench`, `goals`; e8rate-2 |
+| cells | 270,000 setting; sign-off fits this machine to about 150,000 | 134,053 synthesized (138,016 with buffers and ties), 169,772 placed and routed | 134,345 (138,689), 171,237 | psign-1 `size`, pwr-4 |
+| cell area | -- | 2.903 mm2 | 2.929 mm2 | psign-1 `placement` |
+| die area, frozen outline | at most 7 mm2; at most 6,074,100 um2 (locked) | 4929.12 x 1232.28 um, 6,074,056 um2 | the same | psign-1 `goals` |
+| floorplan, pin order | stacks alternating north and south, each engine beside its stack; base pin order | **79 of 86**: engines 0 to 6 not beside their own stacks; pin order 179 of 179 | 86 of 86, 179 of 179 | psign-1 (`make e8-signoff`) |
+| core clock, 125 MHz | no negative slack, every mode and corner | setup +0.196 ns, hold +0.074 ns (39 of 39) | +0.308 ns, +0.076 ns | psign-1 `slack` |
+| static IR drop | 3% per rail | 0.067% (0.807 mV) | 0.072% (0.862 mV) | psign-1 `ir` |
+| clock gates | -- | 237, 19,568 registers behind them | 184, 18,688 | `make e8-power-breakdown` on pchk-1 |
+| DRC (IHP deck without the extra rules), LVS, routing, antennas | clean | pass, 0 markers | pass | psign-1 |
+| DRC with the kit's extra rules | no marker | not run on release 1.2's GDS | pass, 862 rules (drc-x5) | -- |
+| gate-level simulation, equivalence, crossings | pass | 24 of 24, pass (6 of 6), 8 of 8 | 24 of 24, pass, 8 of 8 | psign-1 |
+| coverage | 90% | 99.5% lines, 97.5% branches | 99.5% lines, 97.5% branches | psign-1 `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%); 26 of 30 (86.7%) on the design's own bench; control 18 of 20 | 27 of 30 (25 on the own bench), control 18 of 20 | psign-1 `mutants`; prel-1 |
+| scan | every flop on 8 chains | SCAN SHIFT PASS | 23,642 flops, SCAN SHIFT PASS | psign-1 (`make e8-scan-sim`) |
+| spares | 2% of cell area, each kind within 150 um | 2.24%, worst 121.5 um routed | 2.23%, worst 123.1 um | psign-1 (routed check) |
+| hand-off views | LEF, Liberty for 3 corners, GDS, netlist, SPEF, SDC | manifest PASS, 179 pins, LEF = outline, clock-to-output 1.314 < 1.884 < 2.919 ns | manifest PASS (hoff-e8, hoff-2e) | hoff-3e, `runs/handoff_manifest_e8.txt` |
+
+**Closed:** the power target (199.16 mW, 1.5 mW under it), with every
+limit of the level's locked file held, the whole sign-off (psign-1), the record
+(prec-1), the release bars (prel-1, `SIGNOFF PASS` under `--release`), the
+hand-off views and their manifest (hoff-3e), and the locked
+outline goal, met by both releases. The patch's review findings are all
+answered (P1 to P6 in `doc/design_review.rst`). CI, which runs the speed
+grade's bench and its differential simulation against the RTL before the
+patch, passes in a fresh clone with an empty `HOME` (ci-21 at 24fd933, 12 of 12 checks in 15 minutes).
 
 **Open:**
 
-- **Release bars: mutants on the design's own bench.** `signoff run
-  --release` (run e8rel-1, commit 11a09d8) reads `SIGNOFF FAIL
-  peridot_mlse_e8 (not signed off): 29 passed; failed: mutants`: 25 of 30
-  (83.3%, 85% needed), since extra benches do not count at a release. The
-  five survivors are the three that change no output (below) and two that
-  only the extra benches catch: engine 2's saturation flag stuck at 0 (the
-  locked bench's clamp cases clamp in two engines at once at eight
-  engines, caught by the clamp set `even`) and engine 5's CMAC `narrow`
-  stuck at 0 (caught by the respin's run `recip_status`). The bench is
-  locked, so the miss is listed here and in `runs/speed_grade.rst`. It has no row in `signoff/pending`, since the
-  whole sign-off passes the item and a row would stand over nothing.
-- **Mutants that change no output.** The three survivors left (#2, #15,
-  #22) are the base's, argued in `runs/mutants.rst`; the two control
-  survivors (#93, #96) add memory reads that no engine takes, and a
-  read-write collision in which the write has priority. None changes an
-  output port in the differential simulation on the speed grade's RTL
-  (runs surv-2e and surv-3e), which is a simulation and not a proof.
-- **RTL check compare points on random cycles:** 1,451 of 73,094 (933 with
-  ten times the time-out, run rtlp-2).
-- **Outline not locked:** the outline is fixed by the floorplan check and
-  the hand-off manifest, not yet by a goal of the locked limits.
+- **Floorplan check: engines not beside their own stacks.** On the
+  placement of pwr-4, the layout of release 1.2, the check reads 79 of 86:
+  engines 0 to 6 are not beside their own stacks. By the median x of their
+  cells, engine 0 lies beside stack 1, engine 1 beside stack 2, engine 2
+  beside stack 0 (253 um against its own stack's centre at 1,280 um),
+  engine 3 toward the centre column, engines 4 and 5 have swapped, and
+  engines 6 and 7 both lie beside stack 7. Global placement starts each engine beside its own stack,
+  but nothing holds it there, and with the patched netlist the placer found
+  this permutation. Timing, power and every sign-off check pass on it, and
+  the wire length is 2.6% over release 1.1's. The plan asks for the
+  arrangement that closed at eight engines, so release 1.2 is not yet at
+  every target: the next layout has to hold each engine to its column, and
+  the sign-off must then run again.
+- **The power patch rests on simulation.** The equivalence check of the
+  patched RTL's synthesis against the RTL before the patch ends without an
+  answer (eqb-1, 1,620 registers unpaired after 3,600 s); the locked bench
+  and the differential simulation at every output port (dsim-1, 19 runs)
+  find no difference, which is a simulation and not a proof. The isolating
+  AND cells are logically redundant, so no check but the power figure can
+  see whether they are there (finding P4).
+- **Mutants that change no output.** Survivors 2 and 15 (the base's,
+  argued in `runs/mutants.rst`) and the control survivors 92 and 95
+  (release 1.1's 93 and 96, argued in `runs/speed_grade.rst`) stay; the
+  differential simulation on the patched RTL (surv-4e, 16 runs each) finds
+  no output port that differs, which is a simulation and not a proof. Both scores pass their bars.
+- **DRC with the kit's extra rules** was not run on release 1.2's GDS
+  (about 2 hours with `make e8-drc-extra`); release 1.1's passed (drc-x5).
+- **RTL check compare points on random cycles:** 1,469 of 73,094 in release 1.2 (1,451 in release 1.1, 933 there with ten times the time-out, run rtlp-2).
+- **Power margin:** 1.5 mW (0.75%) under the target; the clock tree
+  settings were not changed, and setup and design repair still draw
+  20.4 mW.
 
 ## Running it
 
@@ -255,7 +289,7 @@ generated file.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side: bench, the speed grade's bench, the survivor check and model self-tests; synthesis, the layout flow through detailed routing, early sign-off, equivalence, scan shift and the floorplan and routed checks |
+| `make ci` | the test command, in two lanes side by side: bench, the speed grade's bench and its differential simulation against the RTL before the power patch, the survivor check and model self-tests; synthesis, the layout flow through detailed routing, early sign-off, equivalence, scan shift and the floorplan and routed checks |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make synth` | synthesis at full size |
 | `make place`, `make route` | the layout stages, each rerun only when its inputs change |
@@ -269,6 +303,8 @@ generated file.
 | `make e8-synth`, `make e8-place`, `make e8-route` | the speed grade's synthesis and layout in `build/e8` |
 | `make e8-signoff` | the speed grade's whole sign-off with its scan shift, clock, pin order, floorplan and routed checks |
 | `make e8-handoff`, `make e8-handoff-manifest` | the speed grade's hand-off views and `runs/handoff_manifest_e8.txt` |
+| `make e8-power-breakdown` | where the speed grade's power goes, from a sign-off run's power and activity reports |
+| `make e8-diff-sim`, `make e8-equiv-before` | the speed grade's RTL against its RTL before the power patch: by simulation at every output port, and by the equivalence check |
 | `make e8-rates`, `make e8-broadcast-slack` | the speed grade's rates at one to four bursts, and the scheduler's slack into each engine |
 | `make drc-extra`, `make respin-drc-extra`, `make e8-drc-extra` | the drc check with the kit's extra rules, which the sign-off at release leaves out at this size, on the base, the respin or the speed grade |
 
