@@ -292,6 +292,18 @@ placement, and the wire length is 2.6% higher. The plan keeps the
 arrangement that closed at eight engines, so release 1.2 is not at every
 target until a layout that holds each engine to its column is signed off.
 
+Two placement trials looked for such a hold, each judged by the floorplan
+check on its detailed placement in a scratch folder and neither kept. Run
+pwr-5a held each engine's 22 bank-command registers (read and write
+address, enable, set and source) at their seeds during global placement:
+83 of 86, with engines 2, 4 and 5 still away from their stacks and setup
++0.498 ns after placement. Run pwr-5b held 72 registers an engine (also
+``issue_q``, ``program_q`` and the update registers): 80 of 86 and setup
+-0.168 ns, worse on both. The engines' bulk follows the read buses and the
+scheduler rather than a few held registers, so the next attempt needs a
+stronger hold on the engine as a whole, such as a region per engine that
+leaves room for the shared logic.
+
 Release bars (prel-1)
 ---------------------
 
