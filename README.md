@@ -258,7 +258,9 @@ patch, passes in a fresh clone with an empty `HOME` (ci-21 at 24fd933, 12 of 12 
   the wire length is 2.6% over release 1.1's. The plan asks for the
   arrangement that closed at eight engines, so release 1.2 is not yet at
   every target: the next layout has to hold each engine to its column, and
-  the sign-off must then run again.
+  the sign-off must then run again. Holding a few of each engine's
+  registers at their seeds did not do it (trials pwr-5a, 83 of 86, and
+  pwr-5b, 80 of 86, in `runs/power_e8.rst`).
 - **The power patch rests on simulation.** The equivalence check of the
   patched RTL's synthesis against the RTL before the patch ends without an
   answer (eqb-1, 1,620 registers unpaired after 3,600 s); the locked bench
