@@ -216,9 +216,26 @@ is built. Global placement is timing driven and aims at a density of 0.70.
 Each engine's cells start in the middle band at the centre of its own
 column, between its two stacks (the engine number is taken from the
 ``u_engine`` element of the instance path), and the placer spreads them from
-there. At eight engines the column is that of the engine's one stack.
-Placement regions are not used, because the placer closes every region to
-all cells outside it, clock and repair buffers included. The placer also
+there. At four engines placement regions are not used, because the placer
+closes every region to all cells outside it, clock and repair buffers
+included.
+
+At eight engines the column is that of the engine's one stack, and seeds
+alone did not hold the order: every engine reads all eight read buses, and
+from a heap of seeds the placer traded whole engines between columns. Global
+placement therefore runs twice there. The first run holds each engine in a
+region of its own: its stack's column, bounded halfway to the neighbouring
+stacks and at the centre column, less the other stacks' channels, with the
+whole of its own stack's channel, where the two banks' pins face each
+other. The engine's bank pair joins it there, with the gates within two
+steps of the bank pair's registers and memory pins on nets of four pins or
+fewer (the read word's select and the write data's drive), since synthesis
+leaves them no hierarchical name. The regions are then dropped, and an
+incremental second run lets each engine spread past its column's edge as a
+free placement does, so that no region stays filled to the target density
+against its edges. The shared logic and the read-bus block take the centre
+column. The records of the speed grade give the trials that led here. The
+placer also
 buffers and resizes for timing, which added 5.5% to the cell area of the
 synthesized netlist at four engines. The tie net of the unstitched scan
 inputs is marked do-not-touch during global placement, so that the stitch
@@ -262,7 +279,8 @@ macros         memories, keep-outs, cut rows                floorplan
 pins           ports on their edges                         macros
 scan           scan flops in place of plain flops           pins
 power          supply nets and the grid                     scan
-global_place   engine seeds, read-bus block, placement      power, constraints
+global_place   engine seeds and regions, read-bus block,    power, constraints
+               placement
 stitch         spare cells, scan chains by location         global_place
 detail_place   port buffers, electrical and setup repair,   stitch, constraints
                legalizing

@@ -46,7 +46,11 @@ both, shift      25 MHz       scan shift with ``scan_mode`` and ``scan_en`` high
 ================ ============ =========================================================
 
 ``scan_mode`` hands each raw reset straight to its domain; the tester holds
-both resets still while it shifts and captures.
+both resets still while it shifts and captures. The raw reset must then reach
+every register's reset within 8 ns of its port (the budget of the crossing
+constraints), which only the scan modes time. The layout's timing ECO stage
+therefore also times the function mode with ``scan_mode`` at 1 and repairs
+that path where it misses (``eco_timing_bypass.txt`` in the layout folder).
 
 The block's port budgets count from the mean arrival of its own clock tree
 at the registers behind the ports, so the chip tree must allow for the

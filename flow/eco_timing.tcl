@@ -6,11 +6,50 @@ source [file join $platform_dir setRC.tcl]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use $route_dont_use
 
+# scan_mode bypasses both reset synchronizers in the scan modes, where rst_n and apb_presetn then
+# reach every register's reset within the crossings' 8 ns budget. The function mode holds scan_mode
+# at 0 and never times that path, so each timing here also reads the paths from the reset ports
+# with scan_mode at 1, whose only other effect is to cut the synchronizers' outputs from the trees.
+set reset_bypass_port scan_mode
+set reset_ports {rst_n apb_presetn}
+
+proc with_reset_bypass {script} {
+  set_case_analysis 1 [get_ports $::reset_bypass_port]
+  set code [catch {uplevel 1 $script} result]
+  set_case_analysis 0 [get_ports $::reset_bypass_port]
+  return -code $code $result
+}
+
+# worst slack from the reset ports in each corner with the bypass, into STAGE_bypass.txt; a corner
+# with no such path fails, and misses are returned
+proc report_bypass_timing {stage} {
+  set misses {}
+  set file [open [file join $::build_dir ${stage}_bypass.txt] w]
+  with_reset_bypass {
+    foreach corner $::corner_names {
+      set paths [find_timing_paths -from [get_ports $::reset_ports] -path_delay max -corner $corner -group_path_count 1]
+      if {[llength $paths] == 0} {
+        error "no timed path from $::reset_ports with $::reset_bypass_port at 1 at $corner"
+      }
+      set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      puts $file [format "%-5s reset ports to registers with the bypass, worst setup %8.3f ns" $corner $worst]
+      if {$worst < 0.0} {
+        lappend misses "setup from the reset ports with the bypass at $corner"
+      }
+    }
+  }
+  close $file
+  return $misses
+}
+
 # the routed design passes through unchanged unless extraction finds a miss
 save_stage eco_timing
 time_extracted
 set misses [report_stage_timing eco_timing_before]
+set bypass_misses [report_bypass_timing eco_timing_before]
+lappend misses {*}$bypass_misses
 file copy -force [file join $build_dir eco_timing_before.txt] [file join $build_dir eco_timing.txt]
+file copy -force [file join $build_dir eco_timing_before_bypass.txt] [file join $build_dir eco_timing_bypass.txt]
 
 # nets whose pins a repair changes, resizes or moves lose their wires and are routed again
 proc net_pins {} {
@@ -37,6 +76,11 @@ for {set round 1} {$round <= $eco_rounds && [llength $misses]} {incr round} {
   set before [net_pins]
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
+  if {[llength $bypass_misses]} {
+    with_reset_bypass {
+      repair_timing -setup -setup_margin $eco_setup_margin
+    }
+  }
   with_case_ports_free {
     repair_design {*}$repair_limit_options
   }
@@ -72,5 +116,7 @@ for {set round 1} {$round <= $eco_rounds && [llength $misses]} {incr round} {
   save_stage eco_timing
   time_extracted
   set misses [report_stage_timing eco_timing]
+  set bypass_misses [report_bypass_timing eco_timing]
+  lappend misses {*}$bypass_misses
 }
 puts "eco timing: [expr {[llength $misses] ? "still [join $misses {, }]" : "no miss"}]"

@@ -51,6 +51,8 @@ set max_routing_layer Metal5
 set place_density 0.70
 set place_timing_driven 1
 set engine_seeds 1
+# at eight engines, each engine held in its column for a first global placement
+set engine_regions_at_eight 1
 
 # read-bus registers held in the centre column during global placement: x pitch, and rows per bit
 set bus_register_block 1
