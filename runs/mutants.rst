@@ -231,6 +231,27 @@ sites in the patched RTL), each undecided after ten times the time-out, and
 control logic read 17 of 20 (survivors 93, 95 and 100, the base's). The row
 stays open, and its text now names this run.
 
+Retry with twenty times the time-out (mut-16, mut-17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both ``tool:`` rows were tried once more at commit cad9d62 with sign-off
+1.6d: ``signoff run --only lock,design,bench,coverage,mutants -j 2`` on
+scratch copies of the base's and the respin's configurations (not
+committed) that add ``patience = 20``, each on an empty output folder and
+beside placement trials of the speed grade:
+
+.. code-block:: text
+
+   mut-16, base:   OPEN  mutants      1 of 2 items passed, 1023 s
+                         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   mut-17, respin: OPEN  mutants      1 of 2 items passed, 1230 s
+                         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+Both drew the same five survivors (2, 14, 15, 21 and 24), each still
+undecided with twenty times the time-out, and control logic read 17 of 20
+(survivors 93, 95 and 100). The rows stay open, and their text now names
+these runs.
+
 Control survivors
 ~~~~~~~~~~~~~~~~~
 
