@@ -304,6 +304,103 @@ scheduler rather than a few held registers, so the next attempt needs a
 stronger hold on the engine as a whole, such as a region per engine that
 leaves room for the shared logic.
 
+Engines held in their columns (pwr-6)
+-------------------------------------
+
+The placement trials below each change only ``flow/global_place.tcl`` (and,
+for the last, ``flow/eco_timing.tcl``), run at eight threads in the scratch
+folder ``build/e8a`` on the synthesis of pwr-4 (the same netlist), and were
+judged by the floorplan check on the detailed placement and by the flow's
+timing after placement (ideal clocks) before any was routed:
+
+======== =============================================== ================= ======= ====== ========
+run      placement                                       stage reached     WNS     hold   floorplan
+======== =============================================== ================= ======= ====== ========
+pwr-6a   engine and bank pair in a region of its column  detailed place    -0.892  --     86 of 86
+pwr-6b   regions less every stack's channel              global route      --      --     86 of 86
+pwr-6c   pwr-6b, then an incremental run without them    global route      -0.224  --     86 of 86
+pwr-6d   no regions, every cell seeded over its own area GDS               +0.104  +0.078 86 of 86
+pwr-6e   pwr-6c, bank-pair registers held at their pins  detailed place    -0.046  --     80 of 86
+pwr-6f   regions with the own channel and its gates      GDS               +0.140  +0.082 86 of 86
+pwr-6    pwr-6f, reset bypass timed in the ECO stage     GDS               +0.148  +0.082 86 of 86
+======== =============================================== ================= ======= ====== ========
+
+WNS is the flow's worst setup slack at the slow corner where the run
+stopped (after its repair at global route for pwr-6c, at the end of the
+flow for the routed runs). Each trial and what it showed:
+
+* pwr-6a: a region per engine (its stack's column, bounded halfway to the
+  neighbouring stacks and at the centre column), holding the engine and its
+  bank pair. The engines kept their order, but a column's edge cuts the
+  channels of the stacks that straddle it, so part of bank pair 0's capture
+  registers lay in engine 1's region, away from their pins: -0.892 ns after
+  placement on bank pair 0's capture of bit 21.
+* pwr-6b: regions less every stack's channel, the bank pairs left free.
+  +0.399 ns after placement, but global routing stopped with 588 tracks of
+  overflow on 560 edges (GRT-0116), nearly all vertical, at the ends of the
+  stacks and beside the centre column: each region was filled to the target
+  density of 0.70 against its edges (the placer's utilization of the
+  regions read 56 to 67%, the centre column's 44%).
+* pwr-6c: pwr-6b followed by a second, incremental global placement without
+  the regions. The overflow fell to 11 tracks, but the first run had put
+  the bank pairs' registers beside the read bus in the centre column, and
+  the second pulled bank pair 7's capture register of bit 38 across its
+  stack (y 461 um, against a channel at 129 to 159 um); its wire then left
+  the channel round the die edge, and repair at global route stopped at
+  -0.224 ns against the floor of -0.08 ns.
+* pwr-6d: no regions; every movable cell seeded evenly over its own area (an
+  engine over its column, a bank pair in its channel, everything else over
+  the centre column). It routed with no marker and passed the floorplan
+  check, but the global routes were 16.32 m long against pwr-4's 13.76 m and
+  the layout held 175,779 cells (6,007 more), so it was not carried further.
+* pwr-6e: pwr-6c with each bank pair's registers held, in the second run, in
+  their channel at the mean x of the memory pins that they reach. The
+  channels overflowed: legalization pushed capture registers across their
+  stacks (-0.046 ns after placement), and six spare-reach items of the
+  floorplan check failed.
+* pwr-6f: the region of each engine takes the whole of its own stack's
+  channel as well; the bank pair joins the engine's group together with the
+  gates within two steps of its registers and memory pins on nets of four
+  pins or fewer (1,109 gates over the eight pairs), which synthesis leaves
+  without a hierarchical name; then the incremental run without regions.
+  +0.489 ns after placement, a wire length of 8.34 m after global placement
+  (8.41 m for pwr-4), overflow of 2 tracks after global routing, and a
+  routed layout with no marker at +0.140 ns and +0.082 ns.
+* pwr-6: see below.
+
+Run pchk-3 (``--only power,slack,electrical`` on pwr-6f) read 196.2 mW and
+passed the electrical check, but failed one slack item: recovery in scan
+shift at the slow corner, -0.566 ns from ``rst_n`` to bank pair 7's
+``last_set_q``, 11 endpoints. With ``scan_mode`` high the raw reset drives
+every register's reset through the bypass, within the crossing constraints'
+8 ns; the flow times only the function mode, where ``scan_mode`` is held at 0
+and that path is cut, so the flow had never seen it. pwr-4 read +1.61 ns there
+and route-13 +2.37 ns: its slack depended on where repair happened to leave
+the reset tree's buffers. The timing ECO stage now also times the paths from
+``rst_n`` and ``apb_presetn`` with ``scan_mode`` at 1 in the function-mode
+constraints (whose only other effect is to cut the synchronizers' outputs
+from the trees), counts a negative slack there as a miss, and repairs it in
+that state with the stage's setup margin. On pwr-6 the first ECO round
+repaired it together with 28 slew misses, a second round took it from
+negative to +0.124 ns (12 cells resized in a trial of the same repair on
+pwr-6f), and the function mode ended at +0.148 ns and +0.082 ns. The base's
+ECO stage reads +1.544 ns there, makes no such repair, and its GDS is still
+byte for byte e2827965… (``make route`` after the change).
+
+pwr-6 has 172,047 cells and 2,898,045 um2 of cells (pwr-4: 169,772 and
+2,903,485), 0 router markers and 0 antenna violations; ``make e8-route``
+rebuilt it in ``build/e8`` byte for byte (GDS 3d284b98…).
+
+Run pchk-5, the same three checks on pwr-6 (13 minutes), passed all three,
+39 of 39 slack items and 19 of 19 electrical items::
+
+    PASS  power        4 of 4 items passed, 763 s
+    figures: power_mw=196.2 period_ns=8 setup_slack_ns=0.16852 hold_slack_ns=0.078916
+
+The worst setup item is now the shift-mode recovery from ``rst_n``
+(+0.169 ns); the function mode's worst setup path is not the limit. The
+power is 2.96 mW below pwr-4's, with 4.5 mW of margin to the target.
+
 Release bars (prel-1)
 ---------------------
 

@@ -116,6 +116,17 @@ prec-1   pwr-4 rebuilt in build/e8   record, 9 checks  +0.196 0      +0.074 --  
 psign-1  pwr-4 rebuilt, e65629b      whole run, e8     +0.196 0      +0.074 --       0   2.903
 ci-21    fresh clone of 24fd933      CI, 12 checks     --     --     --     --       --  --
 prel-1   psign-1's build             release bars, e8  +0.196 0      +0.074 --       0   2.903
+mut-16   base mutants, patience 20   mutants           --     --     --     --       --  --
+mut-17   respin mutants, patience 20 mutants           --     --     --     --       --  --
+pwr-6a   e8 engine regions, columns  detailed place    -0.892 --     --     --       --  --
+pwr-6b   regions less the channels   global route      --     --     --     588      --  --
+pwr-6c   pwr-6b, incremental rerun   global route      -0.224 -0.224 --     11       --  --
+pwr-6d   seeds over own areas        GDS               +0.104 0      +0.078 7        0   2.955
+pwr-6e   pwr-6c, registers at pins   detailed place    -0.046 -0.046 --     --       --  --
+pwr-6f   regions with own channel    GDS               +0.140 0      +0.082 2        0   2.898
+pchk-3   sign-off checks of pwr-6f   power, slack      -0.566 -0.927 +0.079 --       --  --
+pwr-6    pwr-6f, reset bypass in ECO GDS               +0.148 0      +0.082 2        0   2.898
+pchk-5   sign-off checks of pwr-6    power, slack      +0.169 0      +0.079 --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
@@ -126,5 +137,5 @@ and the engine count in ``synthesis.rst``, the mutation runs in
 its sign-off in ``closure.rst``, and the release candidate, release bars and
 hand-off views in ``release.rst``, and the eight-engine speed grade (runs
 synth-3 onwards marked e8 or naming it) in ``speed_grade.rst``, and its
-power recovery (runs pwr-1 to pchk-1, prec-1, psign-1 and prel-1) in
-``power_e8.rst``.
+power recovery (runs pwr-1 to pchk-1, prec-1, psign-1, prel-1 and pwr-6a
+to pchk-5) in ``power_e8.rst``.
