@@ -304,6 +304,27 @@ scheduler rather than a few held registers, so the next attempt needs a
 stronger hold on the engine as a whole, such as a region per engine that
 leaves room for the shared logic.
 
+Release bars (prel-1)
+---------------------
+
+``signoff run signoff/peridot_mlse_e8.toml --release -j 3`` with its own
+``--out``, beside psign-1 (110 minutes):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 6586 s
+           note: survivor 26 (all): .../e8/rtl/mlse_cmac.sv:367: g_engine[5].u_engine.u_cmac.narrow stuck at 0
+           note: survivor 27 (all): .../e8/rtl/mlse_cmac.sv:456: g_engine[2].u_engine.u_cmac.saturated_q stuck at 0
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peridot_mlse_e8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At the release bars only the design's own bench counts, so the two
+mutants that only the extra benches catch (the respin's run
+``recip_status`` and the clamp set ``even``) survive beside 2, 15, 92 and
+95. The score is 26 of 30 (86.7%, 85% needed) and control 18 of 20, so the
+speed grade passes its release bars for the first time; release 1.1's draw
+had scored 25 of 30 (e8rel-1, e8rel-2).
+
 Engines held in their columns (pwr-6)
 -------------------------------------
 
@@ -401,23 +422,54 @@ The worst setup item is now the shift-mode recovery from ``rst_n``
 (+0.169 ns); the function mode's worst setup path is not the limit. The
 power is 2.96 mW below pwr-4's, with 4.5 mW of margin to the target.
 
-Release bars (prel-1)
----------------------
+Record, release bars and sign-off of pwr-6
+------------------------------------------
 
-``signoff run signoff/peridot_mlse_e8.toml --release -j 3`` with its own
-``--out``, beside psign-1 (110 minutes):
+Run prec-2 (the nine checks of prec-1 with ``--record``, at commit fc51b66,
+17 minutes) wrote the new layout's figures to ``runs/signoff.csv``
+(commit b63b477). Run prel-2 is ``signoff run --release -j 3`` on that
+layout in ``build/e8`` at b63b477, with its own ``--out`` (108 minutes):
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 6586 s
-           note: survivor 26 (all): .../e8/rtl/mlse_cmac.sv:367: g_engine[5].u_engine.u_cmac.narrow stuck at 0
-           note: survivor 27 (all): .../e8/rtl/mlse_cmac.sv:456: g_engine[2].u_engine.u_cmac.saturated_q stuck at 0
+   PASS  slack        39 of 39 items passed, 1322 s
+   PASS  power        4 of 4 items passed, 2341 s
+   PASS  mutants      2 of 2 items passed, 6277 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS peridot_mlse_e8: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-At the release bars only the design's own bench counts, so the two
-mutants that only the extra benches catch (the respin's run
-``recip_status`` and the clamp set ``even``) survive beside 2, 15, 92 and
-95. The score is 26 of 30 (86.7%, 85% needed) and control 18 of 20, so the
-speed grade passes its release bars for the first time; release 1.1's draw
-had scored 25 of 30 (e8rel-1, e8rel-2).
+The mutants are those of prel-1 (the RTL did not change): 26 of 30 on the
+design's own bench (86.7%), control 18 of 20, with the same survivors 2,
+15, 26, 27, 92 and 95. The whole sign-off in a fresh clone
+(clean-7) has not finished yet.
+
+============================ ==================== ==================== ====================
+figure                       release 1.1          pwr-4 (psign-1)      release 1.2, pwr-6
+============================ ==================== ==================== ====================
+power, workload, typical     223.0 mW             199.16 mW            196.2 mW
+clock network                42.18 mW             34.31 mW             30.84 mW
+registers                    90.74 mW             75.39 mW             74.81 mW
+memories                     34.71 mW             34.71 mW             34.70 mW
+combinational                55.40 mW             54.76 mW             55.85 mW
+placed and routed cells      171,237              169,772              172,047
+cell area                    2.929 mm2            2.903 mm2            2.898 mm2
+setup, hold (39 of 39)       +0.308, +0.076 ns    +0.196, +0.074 ns    +0.169, +0.079 ns
+static IR drop               0.862 mV (0.072%)    0.807 mV (0.067%)    0.861 mV (0.072%)
+wire length                  10.36 m              10.63 m              10.67 m
+utilization, final           --                   --                   71.3%
+floorplan check              86 of 86             79 of 86             86 of 86
+mutants, own bench, control  25 of 30, 18 of 20   26 of 30, 18 of 20   26 of 30, 18 of 20
+============================ ==================== ==================== ====================
+
+Release 1.1's column is esign-3's and clean-5's sign-off of route-13; the
+release 1.2 column is prel-2's (and pchk-5's power groups), with the
+floorplan check of ``make e8-floorplan-check`` on ``build/e8``. Utilization
+is the sign-off's figure of cells and macros over the core after routing;
+it was not recorded for the earlier layouts. The clock network draws
+3.5 mW less than on pwr-4: with every engine in its own column, the tree
+has 4,419 cells (buffers and load cells, by the breakdown's kinds; 5,022 on
+route-13) and reaches 23,245 sinks. The checks
+that ``make e8-signoff`` runs after the sign-off pass on ``build/e8``: SCAN
+SHIFT PASS on 8 chains, pin order 179 of 179, floorplan 86 of 86, routed
+spares at 2.24% with every instance within 123.0 um, and port skew of
+``clk`` 0.157 ns at the slow corner.

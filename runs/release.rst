@@ -481,3 +481,29 @@ against its RTL before the power patch, and the model lane 105 tests.
    === e8diff passed
    === lane: 6 passed, 0 failed
    12 passed, 0 failed
+
+Release 1.2 from a clean checkout (clean-7)
+-------------------------------------------
+
+Run clean-7 cloned commit b63b477 (the flow changes of release 1.2 and the
+record of prec-2) into ``/var/cache/clean-7``, beside the locked limits,
+with an empty build folder, and ran ``make route`` and ``make respin`` (the
+base and its respin) side by side with ``make e8-signoff SIGNOFF_JOBS=4``
+from 22:22:
+
+.. code-block:: text
+
+   e282796551d9016220ae6a72ac41b635ae566310efde7793275af547525606d5  build/flow/final.gds
+   3cbc3384d00e61d185906c776d5a30e27ec75d03b43c8fb9be73102c0e57d5a9  build/respin/flow/final.gds
+   3d284b98631ac207ec19098b8c8d8f131615a73d79428d8ac833fd82b94d868d  build/e8/flow/final.gds
+
+The base's and the respin's GDS are byte for byte release 1.0's and 1.1's
+after the flow changes; their sign-off was not run again. The speed
+grade's GDS is byte for byte pwr-6's in the working tree. Its whole
+sign-off was killed by the out-of-memory killer at 23:15, 53 minutes in,
+with 18 checks passed so far: it ran beside the release bars prel-2, two
+whole sign-offs side by side, and the machine's 47 GB were used up (46.6 GB
+at the last sample). The extra-rule DRC run drc-x7, started at 23:27, was
+stopped by hand at 23:58 to leave room, and the whole sign-off was started
+again in the same clone at 00:11, once prel-2 had ended, alone (run
+clean-7b).

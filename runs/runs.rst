@@ -127,6 +127,11 @@ pwr-6f   regions with own channel    GDS               +0.140 0      +0.082 2   
 pchk-3   sign-off checks of pwr-6f   power, slack      -0.566 -0.927 +0.079 --       --  --
 pwr-6    pwr-6f, reset bypass in ECO GDS               +0.148 0      +0.082 2        0   2.898
 pchk-5   sign-off checks of pwr-6    power, slack      +0.169 0      +0.079 --       --  --
+prec-2   pwr-6 in build/e8, fc51b66  record, 9 checks  +0.169 0      +0.079 --       --  2.898
+hoff-4e  pwr-6's views, b63b477      hand-off views    --     --     --     --       --  --
+prel-2   pwr-6 in build/e8, b63b477  release bars, e8  +0.169 0      +0.079 --       0   2.898
+clean-7  fresh clone of b63b477      GDS; e8 killed    --     --     --     --       --  --
+drc-x7   extra DRC rules, pwr-6 GDS  stopped by hand   --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
@@ -138,4 +143,4 @@ its sign-off in ``closure.rst``, and the release candidate, release bars and
 hand-off views in ``release.rst``, and the eight-engine speed grade (runs
 synth-3 onwards marked e8 or naming it) in ``speed_grade.rst``, and its
 power recovery (runs pwr-1 to pchk-1, prec-1, psign-1, prel-1 and pwr-6a
-to pchk-5) in ``power_e8.rst``.
+to prel-2) in ``power_e8.rst``, clean-7 in ``release.rst``.

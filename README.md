@@ -12,47 +12,63 @@ burst capture (north) and the deinterleaver (south).
 
 The routed base, picture of route-11; clean-4 rebuilt this layout with the same flow summary.
 
-**Status: release 1.1 (commit a3f90fc), with release 1.2 of the speed grade
-a candidate that is not yet at every target.** It holds three levels, each
+**Status: release 1.2 (commit b63b477) for the speed grade, with the base and
+its respin as in release 1.1 (commit a3f90fc).** It holds three levels, each
 rebuilt from an empty build folder and judged by its whole sign-off:
 
 - the base, four engines, RTL frozen at commit e4285d1, and its metal-only
   respin read `SIGNOFF OPEN` on one item, the mutant score, and on nothing
   else; neither reads `SIGNOFF PASS`. Every figure is release 1.0's, and
-  both GDS are byte for byte release 1.0's (run clean-6, release 1.1);
+  both GDS are byte for byte release 1.0's (run clean-6, release 1.1; run
+  clean-7 rebuilt both GDS again after the flow changes of release 1.2);
 - the eight-engine speed grade `peridot_mlse_e8` of release 1.2 draws
-  199.16 mW against release 1.1's 223.0 mW and reads `SIGNOFF PASS`, but
-  the project's floorplan check fails on its placement (7 engines of 8 not
-  beside their own stacks), so release 1.2 is not at every target yet. Its
-  section below says what is closed and what is open, with release 1.1's
-  figures beside release 1.2's.
+  196.2 mW against release 1.1's 223.0 mW and the target of 200.7 mW, reads
+  `SIGNOFF PASS` under the release bars (prel-2), and passes the
+  project's floorplan check (86 of 86); its whole sign-off from a fresh
+  clone (clean-7) has not finished yet. Its section below says what is closed and what is open, with
+  release 1.1's figures beside release 1.2's.
 
 ## Release 1.2
 
-Release 1.2 recovers the speed grade's power: 199.16 mW on the workload
-run at the typical corner, against 223.0 mW and the target of at most
-200.7 mW, with every limit of its locked file held. Its whole sign-off
-(psign-1) and its release bars (prel-1) both read `SIGNOFF PASS
-peridot_mlse_e8: 30 passed`, at commit e65629b. It is not yet at every
-target: the project's floorplan check fails on its placement (see the
-speed grade's open items), and no clean-clone run has repeated it yet. The
-base and the respin are release 1.1's, unchanged. The changes are three RTL changes of
-the speed grade alone, in `eco/e8_power.patch`, which `make e8-rtl`
-applies after the respin's two: operand isolation of the CMAC's indexed
-accumulators and of the pi-of-u copy, and clock gates for registers
-written once a slot. `runs/power_e8.rst` gives where the power went, the
-plan, its review and the runs; `doc/design_review.rst` the review's
-findings P1 to P6.
+Release 1.2 recovers the speed grade's power: 196.2 mW on the workload run
+at the typical corner, against 223.0 mW and the target of at most
+200.7 mW, with every limit of its locked file held and the floorplan check
+passed. Run clean-7 cloned commit b63b477 into a fresh folder with an empty
+build folder, beside the locked limits, rebuilt the speed grade's synthesis
+and layout (the GDS is byte for byte the working tree's, 3d284b98...) and
+started its whole sign-off (`make e8-signoff`); the first attempt was killed
+by the out-of-memory killer beside the release bars, and the second has not
+finished yet. Its release bars (prel-2, `signoff run --release` on the same
+layout built in the working tree) read `SIGNOFF PASS peridot_mlse_e8: 30
+passed`. The base and the respin are
+release 1.1's: clean-7 rebuilt both GDS byte for byte (e2827965... and
+3cbc3384...), and their sign-off was not run again.
 
-| group | release 1.1 (clean-5) | release 1.2 (pchk-1, psign-1) |
+The changes, all to the speed grade alone:
+
+- three RTL changes in `eco/e8_power.patch`, which `make e8-rtl` applies
+  after the respin's two: operand isolation of the CMAC's indexed
+  accumulators and of the pi-of-u copy, and clock gates for registers
+  written once a slot;
+- global placement at eight engines holds each engine in its stack's
+  column for a first run and then spreads it in a second (`doc/floorplan.rst`),
+  so that every engine lies beside its own stack;
+- the timing ECO stage also times the reset ports with `scan_mode` at 1,
+  the scan modes' bypass of the reset synchronizers, which the function
+  mode never times, and repairs a miss there (`doc/integration.rst`).
+
+`runs/power_e8.rst` gives where the power went, the plan, its review and
+the runs; `doc/design_review.rst` the review's findings P1 to P6.
+
+| group | release 1.1 (clean-5) | release 1.2 (pchk-5, pwr-6) |
 |---|---|---|
-| clock network | 42.18 mW | 34.31 mW |
-| registers | 90.74 mW | 75.39 mW |
-| memories | 34.71 mW | 34.71 mW |
-| combinational | 55.40 mW | 54.76 mW |
-| total | 223.03 mW | 199.16 mW |
+| clock network | 42.18 mW | 30.84 mW |
+| registers | 90.74 mW | 74.81 mW |
+| memories | 34.71 mW | 34.70 mW |
+| combinational | 55.40 mW | 55.85 mW |
+| total | 223.03 mW | 196.20 mW |
 
-The equivalence check does not decide the changes (run eqb-1, no answer
+The equivalence check does not decide the RTL changes (run eqb-1, no answer
 after 3,600 s with 1,620 registers unpaired), so they rest on simulation,
 which is not a proof: the locked bench at eight engines (14 of 14 runs,
 160 cycles per symbol) and `make e8-diff-sim`, which plays 19 runs on the
@@ -204,63 +220,49 @@ base's stage scripts lay it out on its own outline (`make e8-synth`,
 still judges only the base and the respin.
 
 From release 1.2 the speed grade also applies `eco/e8_power.patch`
-(operand isolation and clock gates, see Release 1.2). Release 1.1's speed
-grade, without that patch, stays buildable from its release commit a3f90fc.
+(operand isolation and clock gates), holds each engine in its column for a
+first global placement, and times the reset bypass in the timing ECO stage
+(see Release 1.2). Release 1.1's speed grade stays buildable from its
+release commit a3f90fc.
 
-**Status: `SIGNOFF PASS`, floorplan check open.** The whole sign-off run psign-1 (`make e8-signoff
-SIGNOFF_JOBS=4` at commit e65629b, on the layout of run pwr-4 rebuilt in
-`build/e8`, GDS d207f45e...) passed all 30 checks: `SIGNOFF PASS peridot_mlse_e8: 30 passed`. Of the checks that the target runs after it, scan shift, pin order and the routed check pass, and the floorplan check fails (see Open). Its record (run prec-1)
-holds the new figures. The release bars (run prel-1, `signoff run --release`) read `SIGNOFF PASS peridot_mlse_e8: 30 passed` as well: the mutants drawn from the patched RTL score 26 of 30 (86.7%) on the design's own bench, where release 1.1's draw scored 25. Release
-1.1's figures come from esign-3, repeated by clean-5 and clean-6 on the same
-GDS (bc4d639f...); the records are `runs/power_e8.rst`,
-`runs/speed_grade.rst` and `runs/release.rst`.
+**Status: `SIGNOFF PASS`, at the release bars too, floorplan check passed.**
+The whole sign-off in a fresh clone (clean-7) has not finished yet. The release bars (run prel-2, `signoff run --release` at
+b63b477 on the same layout in the working tree) read `SIGNOFF PASS
+peridot_mlse_e8: 30 passed`: the mutants score 26 of 30 (86.7%) on the
+design's own bench. The record (run prec-2) holds the figures of this
+layout (pwr-6, GDS 3d284b98...). Release 1.1's figures come from esign-3,
+repeated by clean-5 and clean-6 on the same GDS (bc4d639f...); the records
+are `runs/power_e8.rst`, `runs/speed_grade.rst` and `runs/release.rst`.
 
 | target | specification | release 1.2 | release 1.1 | run (1.2) |
 |---|---|---|---|---|
-| power (workload, typical) | at most 200.7 mW for release 1.2 | **199.16 mW** | 223.0 mW | psign-1 `power` (pchk-1, prec-1) |
-| throughput | at most 160 cycles per symbol, exactly 8 engines | 160 x 8 = 1,280; 480, 240, 160, 160 at 1 to 4 bursts | the same | psign-1 `bench`, `goals`; e8rate-2 |
-| cells | 270,000 setting; sign-off fits this machine to about 150,000 | 134,053 synthesized (138,016 with buffers and ties), 169,772 placed and routed | 134,345 (138,689), 171,237 | psign-1 `size`, pwr-4 |
-| cell area | -- | 2.903 mm2 | 2.929 mm2 | psign-1 `placement` |
-| die area, frozen outline | at most 7 mm2; at most 6,074,100 um2 (locked) | 4929.12 x 1232.28 um, 6,074,056 um2 | the same | psign-1 `goals` |
-| floorplan, pin order | stacks alternating north and south, each engine beside its stack; base pin order | **79 of 86**: engines 0 to 6 not beside their own stacks; pin order 179 of 179 | 86 of 86, 179 of 179 | psign-1 (`make e8-signoff`) |
-| core clock, 125 MHz | no negative slack, every mode and corner | setup +0.196 ns, hold +0.074 ns (39 of 39) | +0.308 ns, +0.076 ns | psign-1 `slack` |
-| static IR drop | 3% per rail | 0.067% (0.807 mV) | 0.072% (0.862 mV) | psign-1 `ir` |
-| clock gates | -- | 237, 19,568 registers behind them | 184, 18,688 | `make e8-power-breakdown` on pchk-1 |
-| DRC (IHP deck without the extra rules), LVS, routing, antennas | clean | pass, 0 markers | pass | psign-1 |
-| DRC with the kit's extra rules | no marker | not run on release 1.2's GDS | pass, 862 rules (drc-x5) | -- |
-| gate-level simulation, equivalence, crossings | pass | 24 of 24, pass (6 of 6), 8 of 8 | 24 of 24, pass, 8 of 8 | psign-1 |
-| coverage | 90% | 99.5% lines, 97.5% branches | 99.5% lines, 97.5% branches | psign-1 `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%); 26 of 30 (86.7%) on the design's own bench; control 18 of 20 | 27 of 30 (25 on the own bench), control 18 of 20 | psign-1 `mutants`; prel-1 |
-| scan | every flop on 8 chains | SCAN SHIFT PASS | 23,642 flops, SCAN SHIFT PASS | psign-1 (`make e8-scan-sim`) |
-| spares | 2% of cell area, each kind within 150 um | 2.24%, worst 121.5 um routed | 2.23%, worst 123.1 um | psign-1 (routed check) |
-| hand-off views | LEF, Liberty for 3 corners, GDS, netlist, SPEF, SDC | manifest PASS, 179 pins, LEF = outline, clock-to-output 1.314 < 1.884 < 2.919 ns | manifest PASS (hoff-e8, hoff-2e) | hoff-3e, `runs/handoff_manifest_e8.txt` |
+| power (workload, typical) | at most 200.7 mW for release 1.2 | **196.2 mW** | 223.0 mW | prel-2 `power` (pchk-5, prec-2) |
+| throughput | at most 160 cycles per symbol, exactly 8 engines | 160 x 8 = 1,280; 480, 240, 160, 160 at 1 to 4 bursts | the same | prel-2 `bench`, `goals`; e8rate-2 (same RTL) |
+| cells | 270,000 setting; sign-off fits this machine to about 150,000 | 134,053 synthesized (138,016 with buffers and ties), 172,047 placed and routed | 134,345 (138,689), 171,237 | prel-2 `size`, `placement` |
+| cell area | -- | 2.898 mm2 | 2.929 mm2 | prel-2 `placement` |
+| die area, frozen outline | at most 7 mm2; at most 6,074,100 um2 (locked) | 4929.12 x 1232.28 um, 6,074,056 um2 | the same | prel-2 `goals` |
+| floorplan, pin order | stacks alternating north and south, each engine beside its stack; base pin order | 86 of 86; pin order 179 of 179 | 86 of 86, 179 of 179 | `make e8-floorplan-check`, `make e8-pin-order-check` on pwr-6 |
+| core clock, 125 MHz | no negative slack, every mode and corner | setup +0.169 ns (shift-mode recovery from `rst_n`), hold +0.079 ns (39 of 39) | +0.308 ns, +0.076 ns | prel-2 `slack` |
+| static IR drop | 3% per rail | 0.072% (0.861 mV) | 0.072% (0.862 mV) | prel-2 `ir` |
+| clock gates | -- | 237, 19,568 registers behind them | 184, 18,688 | `make e8-power-breakdown` on pchk-5 |
+| DRC (IHP deck without the extra rules), LVS, routing, antennas | clean | pass, 0 markers | pass | prel-2 |
+| DRC with the kit's extra rules | no marker | not run to the end on release 1.2's GDS (drc-x7 stopped, see Open) | pass, 862 rules (drc-x5) | -- |
+| gate-level simulation, equivalence, crossings | pass | 24 of 24, pass (6 of 6), 8 of 8 | 24 of 24, pass, 8 of 8 | prel-2 |
+| coverage | 90% | 99.5% lines, 97.5% branches | 99.5% lines, 97.5% branches | prel-2 `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) on the design's own bench; control 18 of 20 | 27 of 30 (25 on the own bench), control 18 of 20 | prel-2 `mutants` |
+| scan | every flop on 8 chains | SCAN SHIFT PASS | 23,642 flops, SCAN SHIFT PASS | `make e8-scan-sim` on pwr-6 |
+| spares | 2% of cell area, each kind within 150 um | 2.24%, worst 123.0 um routed | 2.23%, worst 123.1 um | routed check on pwr-6 |
+| hand-off views | LEF, Liberty for 3 corners, GDS, netlist, SPEF, SDC | manifest PASS, 179 pins, LEF = outline, clock-to-output 1.494 < 2.185 < 3.435 ns | manifest PASS (hoff-e8, hoff-2e) | hoff-4e, `runs/handoff_manifest_e8.txt` |
 
-**Closed:** the power target (199.16 mW, 1.5 mW under it), with every
-limit of the level's locked file held, the whole sign-off (psign-1), the record
-(prec-1), the release bars (prel-1, `SIGNOFF PASS` under `--release`), the
-hand-off views and their manifest (hoff-3e), and the locked
-outline goal, met by both releases. The patch's review findings are all
-answered (P1 to P6 in `doc/design_review.rst`). CI, which runs the speed
-grade's bench and its differential simulation against the RTL before the
-patch, passes in a fresh clone with an empty `HOME` (ci-21 at 24fd933, 12 of 12 checks in 15 minutes).
+**Closed:** the power target (196.2 mW, 4.5 mW under it), with every limit
+of the level's locked file held, the release bars (prel-2),
+the record (prec-2), the floorplan check (86 of 86, every engine beside its
+own stack), the hand-off views and their manifest (hoff-4e), and the
+locked outline goal, met by both releases. The patch's review findings are
+all answered (P1 to P6 in `doc/design_review.rst`).
 
 **Open:**
 
-- **Floorplan check: engines not beside their own stacks.** On the
-  placement of pwr-4, the layout of release 1.2, the check reads 79 of 86:
-  engines 0 to 6 are not beside their own stacks. By the median x of their
-  cells, engine 0 lies beside stack 1, engine 1 beside stack 2, engine 2
-  beside stack 0 (253 um against its own stack's centre at 1,280 um),
-  engine 3 toward the centre column, engines 4 and 5 have swapped, and
-  engines 6 and 7 both lie beside stack 7. Global placement starts each engine beside its own stack,
-  but nothing holds it there, and with the patched netlist the placer found
-  this permutation. Timing, power and every sign-off check pass on it, and
-  the wire length is 2.6% over release 1.1's. The plan asks for the
-  arrangement that closed at eight engines, so release 1.2 is not yet at
-  every target: the next layout has to hold each engine to its column, and
-  the sign-off must then run again. Holding a few of each engine's
-  registers at their seeds did not do it (trials pwr-5a, 83 of 86, and
-  pwr-5b, 80 of 86, in `runs/power_e8.rst`).
 - **The power patch rests on simulation.** The equivalence check of the
   patched RTL's synthesis against the RTL before the patch ends without an
   answer (eqb-1, 1,620 registers unpaired after 3,600 s); the locked bench
@@ -272,13 +274,19 @@ patch, passes in a fresh clone with an empty `HOME` (ci-21 at 24fd933, 12 of 12 
   argued in `runs/mutants.rst`) and the control survivors 92 and 95
   (release 1.1's 93 and 96, argued in `runs/speed_grade.rst`) stay; the
   differential simulation on the patched RTL (surv-4e, 16 runs each) finds
-  no output port that differs, which is a simulation and not a proof. Both scores pass their bars.
-- **DRC with the kit's extra rules** was not run on release 1.2's GDS
-  (about 2 hours with `make e8-drc-extra`); release 1.1's passed (drc-x5).
-- **RTL check compare points on random cycles:** 1,469 of 73,094 in release 1.2 (1,451 in release 1.1, 933 there with ten times the time-out, run rtlp-2).
-- **Power margin:** 1.5 mW (0.75%) under the target; the clock tree
-  settings were not changed, and setup and design repair still draw
-  20.4 mW.
+  no output port that differs, which is a simulation and not a proof. Both
+  scores pass their bars.
+- **DRC with the kit's extra rules** has not run to the end on release
+  1.2's GDS: run drc-x7 (`make e8-drc-extra`) was stopped after about 30
+  minutes to leave memory for the sign-off runs, after one of them had been
+  killed by the out-of-memory killer. Release 1.1's GDS passed (drc-x5).
+- **RTL check compare points on random cycles:** 1,469 of 73,094 in
+  release 1.2's netlist (1,451 in release 1.1, 933 there with ten times
+  the time-out, run rtlp-2).
+- **Shift-mode reset timing is closed by the ECO stage alone.** The flow
+  places and repairs in the function mode, so the reset bypass's path from
+  `rst_n` is first timed after routing; on pwr-6 it needed two ECO rounds
+  and ends at +0.169 ns, the level's worst setup slack.
 
 ## Running it
 
