@@ -25,8 +25,8 @@ rebuilt from an empty build folder and judged by its whole sign-off:
   196.2 mW against release 1.1's 223.0 mW and the target of 200.7 mW, reads
   `SIGNOFF PASS` under the release bars (prel-2), and passes the
   project's floorplan check (86 of 86); its whole sign-off from a fresh
-  clone (clean-7) has not finished yet. Its section below says what is closed and what is open, with
-  release 1.1's figures beside release 1.2's.
+  clone (clean-7) has not finished yet. Its section below says what is
+  closed and what is open, with release 1.1's figures beside release 1.2's.
 
 ## Release 1.2
 
@@ -40,11 +40,11 @@ started its whole sign-off (`make e8-signoff`); the first attempt was killed
 by the out-of-memory killer beside the release bars, and the second has not
 finished yet. Its release bars (prel-2, `signoff run --release` on the same
 layout built in the working tree) read `SIGNOFF PASS peridot_mlse_e8: 30
-passed`. The base and the respin are
-release 1.1's: clean-7 rebuilt both GDS byte for byte (e2827965... and
+passed`. The base and the respin are release 1.1's: clean-7 rebuilt both GDS byte for byte (e2827965... and
 3cbc3384...), and their sign-off was not run again.
 
-The changes, all to the speed grade alone:
+The changes (the last one in the stage that every level runs; only the
+speed grade needed its repair):
 
 - three RTL changes in `eco/e8_power.patch`, which `make e8-rtl` applies
   after the respin's two: operand isolation of the CMAC's indexed
