@@ -506,4 +506,10 @@ whole sign-offs side by side, and the machine's 47 GB were used up (46.6 GB
 at the last sample). The extra-rule DRC run drc-x7, started at 23:27, was
 stopped by hand at 23:58 to leave room, and the whole sign-off was started
 again in the same clone at 00:11, once prel-2 had ended, alone (run
-clean-7b).
+clean-7b). clean-7b passed 26 checks (``rtl`` the last, at 3,959 s) and
+then stopped at 01:25 on ``OSError: [Errno 28] No space left on device``:
+the disk had filled with the build folders of earlier clean clones and of
+the placement trials, and with a CI run (ci-22) started beside it at 01:11,
+which failed its ``equiv`` and ``scan`` checks on the same error. Those
+folders were deleted, and at 01:27 the whole sign-off was started a third
+time in the same clone (clean-7c), beside a new CI run (ci-23).

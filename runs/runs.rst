@@ -132,6 +132,8 @@ hoff-4e  pwr-6's views, b63b477      hand-off views    --     --     --     --  
 prel-2   pwr-6 in build/e8, b63b477  release bars, e8  +0.169 0      +0.079 --       0   2.898
 clean-7  fresh clone of b63b477      GDS; e8 killed    --     --     --     --       --  --
 drc-x7   extra DRC rules, pwr-6 GDS  stopped by hand   --     --     --     --       --  --
+clean-7b clean-7's e8, again         disk full, 26 ok  --     --     --     --       --  --
+ci-22    fresh clone of 917a44f      CI, disk full     --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -37,8 +37,9 @@ passed. Run clean-7 cloned commit b63b477 into a fresh folder with an empty
 build folder, beside the locked limits, rebuilt the speed grade's synthesis
 and layout (the GDS is byte for byte the working tree's, 3d284b98...) and
 started its whole sign-off (`make e8-signoff`); the first attempt was killed
-by the out-of-memory killer beside the release bars, and the second has not
-finished yet. Its release bars (prel-2, `signoff run --release` on the same
+by the out-of-memory killer beside the release bars, the second stopped when
+the disk filled (26 checks passed by then), and the third has not finished
+yet (`runs/release.rst`). Its release bars (prel-2, `signoff run --release` on the same
 layout built in the working tree) read `SIGNOFF PASS peridot_mlse_e8: 30
 passed`. The base and the respin are release 1.1's: clean-7 rebuilt both GDS byte for byte (e2827965... and
 3cbc3384...), and their sign-off was not run again.
