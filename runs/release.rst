@@ -482,6 +482,13 @@ against its RTL before the power patch, and the model lane 105 tests.
    === lane: 6 passed, 0 failed
    12 passed, 0 failed
 
+Run ci-23, at commit 917a44f (the flow changes of release 1.2, and records
+after them), in a fresh clone with an empty ``HOME`` beside the speed
+grade's whole sign-off clean-7c: ``12 passed, 0 failed`` in 938 s. The
+layout lane's floorplan and routed checks run on the base, whose layout the
+flow changes leave byte for byte as it was. Run ci-22, at the same commit,
+had failed its ``equiv`` and ``scan`` checks on a full disk.
+
 Release 1.2 from a clean checkout (clean-7)
 -------------------------------------------
 

@@ -134,6 +134,7 @@ clean-7  fresh clone of b63b477      GDS; e8 killed    --     --     --     --  
 drc-x7   extra DRC rules, pwr-6 GDS  stopped by hand   --     --     --     --       --  --
 clean-7b clean-7's e8, again         disk full, 26 ok  --     --     --     --       --  --
 ci-22    fresh clone of 917a44f      CI, disk full     --     --     --     --       --  --
+ci-23    fresh clone of 917a44f      CI, 12 checks     --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

@@ -260,7 +260,10 @@ of the level's locked file held, the release bars (prel-2),
 the record (prec-2), the floorplan check (86 of 86, every engine beside its
 own stack), the hand-off views and their manifest (hoff-4e), and the
 locked outline goal, met by both releases. The patch's review findings are
-all answered (P1 to P6 in `doc/design_review.rst`).
+all answered (P1 to P6 in `doc/design_review.rst`). CI, which runs the
+speed grade's bench and its differential simulation against the RTL before
+the patch, passes in a fresh clone with an empty `HOME` (ci-23 at 917a44f,
+12 of 12 checks in 16 minutes).
 
 **Open:**
 
