@@ -440,8 +440,11 @@ layout in ``build/e8`` at b63b477, with its own ``--out`` (108 minutes):
 
 The mutants are those of prel-1 (the RTL did not change): 26 of 30 on the
 design's own bench (86.7%), control 18 of 20, with the same survivors 2,
-15, 26, 27, 92 and 95. The whole sign-off in a fresh clone
-(clean-7) has not finished yet.
+15, 26, 27, 92 and 95. The whole sign-off in a fresh clone of
+b63b477 (clean-7c, ``make e8-signoff``, after two attempts that the
+machine's memory and disk ended, see ``runs/release.rst``) reads
+``SIGNOFF PASS peridot_mlse_e8: 30 passed`` with the same figures, mutants
+28 of 30 with the extra benches, and its checks after the run pass.
 
 ============================ ==================== ==================== ====================
 figure                       release 1.1          pwr-4 (psign-1)      release 1.2, pwr-6

@@ -520,3 +520,25 @@ the placement trials, and with a CI run (ci-22) started beside it at 01:11,
 which failed its ``equiv`` and ``scan`` checks on the same error. Those
 folders were deleted, and at 01:27 the whole sign-off was started a third
 time in the same clone (clean-7c), beside a new CI run (ci-23).
+
+clean-7c, the third attempt (``make e8-signoff SIGNOFF_JOBS=4`` in the same
+clone, from 01:27, beside ci-23), ended at 02:53 with exit 0:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4943 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peridot_mlse_e8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SCAN SHIFT PASS
+   pin_order: PASS, edge, index, pin and layer of all 179 rows as in doc/pin_order.csv
+   86 passed, 0 failed
+   routed layout: pass
+
+Its figures are prel-2's: 196.2 mW, setup +0.169 ns, hold +0.079 ns, IR
+drop 0.861 mV, coverage 99.5% of lines and 97.5% of branches, mutants 28
+of 30 (93.3%) with the extra benches and control 18 of 20, with the
+survivors 2, 15, 92 and 95 of prel-1 and prel-2. ``make e8-handoff`` in the
+clone then wrote the hand-off views, and all 15 files are byte for byte
+hoff-4e's, whose manifest passes. Release 1.2 of the speed grade is
+therefore commit b63b477; the base and the respin stay release 1.1's, with
+their GDS rebuilt byte for byte at b63b477.

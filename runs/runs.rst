@@ -135,6 +135,7 @@ drc-x7   extra DRC rules, pwr-6 GDS  stopped by hand   --     --     --     --  
 clean-7b clean-7's e8, again         disk full, 26 ok  --     --     --     --       --  --
 ci-22    fresh clone of 917a44f      CI, disk full     --     --     --     --       --  --
 ci-23    fresh clone of 917a44f      CI, 12 checks     --     --     --     --       --  --
+clean-7c clean-7's e8, third time    whole run, e8     +0.169 0      +0.079 --       0   2.898
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's

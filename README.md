@@ -23,10 +23,10 @@ rebuilt from an empty build folder and judged by its whole sign-off:
   clean-7 rebuilt both GDS again after the flow changes of release 1.2);
 - the eight-engine speed grade `peridot_mlse_e8` of release 1.2 draws
   196.2 mW against release 1.1's 223.0 mW and the target of 200.7 mW, reads
-  `SIGNOFF PASS` under the release bars (prel-2), and passes the
-  project's floorplan check (86 of 86); its whole sign-off from a fresh
-  clone (clean-7) has not finished yet. Its section below says what is
-  closed and what is open, with release 1.1's figures beside release 1.2's.
+  `SIGNOFF PASS` in its whole sign-off from a fresh clone (clean-7c) and
+  under the release bars (prel-2), and passes the project's floorplan check
+  (86 of 86). Its section below says what is closed and what is open, with
+  release 1.1's figures beside release 1.2's.
 
 ## Release 1.2
 
@@ -36,13 +36,16 @@ at the typical corner, against 223.0 mW and the target of at most
 passed. Run clean-7 cloned commit b63b477 into a fresh folder with an empty
 build folder, beside the locked limits, rebuilt the speed grade's synthesis
 and layout (the GDS is byte for byte the working tree's, 3d284b98...) and
-started its whole sign-off (`make e8-signoff`); the first attempt was killed
-by the out-of-memory killer beside the release bars, the second stopped when
-the disk filled (26 checks passed by then), and the third has not finished
-yet (`runs/release.rst`). Its release bars (prel-2, `signoff run --release` on the same
-layout built in the working tree) read `SIGNOFF PASS peridot_mlse_e8: 30
-passed`. The base and the respin are release 1.1's: clean-7 rebuilt both GDS byte for byte (e2827965... and
-3cbc3384...), and their sign-off was not run again.
+ran its whole sign-off (`make e8-signoff`): the third attempt, clean-7c,
+reads `SIGNOFF PASS peridot_mlse_e8: 30 passed`, and the checks that the
+target runs after it pass (scan shift, pin order, floorplan 86 of 86, the
+routed check). The first attempt was killed by the out-of-memory killer
+beside the release bars, and the second stopped when the disk filled
+(`runs/release.rst`). Its hand-off views are byte for byte hoff-4e's. The
+release bars (prel-2, `signoff run --release` on the same layout built in
+the working tree) read `SIGNOFF PASS peridot_mlse_e8: 30 passed`. The base and the respin are release 1.1's: clean-7 rebuilt both
+GDS byte for byte (e2827965... and 3cbc3384...), and their sign-off was not
+run again.
 
 The changes (the last one in the stage that every level runs; only the
 speed grade needed its repair):
@@ -227,7 +230,12 @@ first global placement, and times the reset bypass in the timing ECO stage
 release commit a3f90fc.
 
 **Status: `SIGNOFF PASS`, at the release bars too, floorplan check passed.**
-The whole sign-off in a fresh clone (clean-7) has not finished yet. The release bars (run prel-2, `signoff run --release` at
+The whole sign-off run clean-7c (`make e8-signoff SIGNOFF_JOBS=4` in a fresh
+clone of b63b477, layout rebuilt from an empty build folder, GDS
+3d284b98...) passed all 30 checks: `SIGNOFF PASS peridot_mlse_e8: 30
+passed`, with mutants 28 of 30 and control 18 of 20; scan shift, pin
+order, the floorplan check (86 of 86) and the routed check pass after it.
+The release bars (run prel-2, `signoff run --release` at
 b63b477 on the same layout in the working tree) read `SIGNOFF PASS
 peridot_mlse_e8: 30 passed`: the mutants score 26 of 30 (86.7%) on the
 design's own bench. The record (run prec-2) holds the figures of this
@@ -250,14 +258,14 @@ are `runs/power_e8.rst`, `runs/speed_grade.rst` and `runs/release.rst`.
 | DRC with the kit's extra rules | no marker | not run to the end on release 1.2's GDS (drc-x7 stopped, see Open) | pass, 862 rules (drc-x5) | -- |
 | gate-level simulation, equivalence, crossings | pass | 24 of 24, pass (6 of 6), 8 of 8 | 24 of 24, pass, 8 of 8 | prel-2 |
 | coverage | 90% | 99.5% lines, 97.5% branches | 99.5% lines, 97.5% branches | prel-2 `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) on the design's own bench; control 18 of 20 | 27 of 30 (25 on the own bench), control 18 of 20 | prel-2 `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%); 26 of 30 (86.7%) on the design's own bench; control 18 of 20 | 27 of 30 (25 on the own bench), control 18 of 20 | clean-7c, prel-2 `mutants` |
 | scan | every flop on 8 chains | SCAN SHIFT PASS | 23,642 flops, SCAN SHIFT PASS | `make e8-scan-sim` on pwr-6 |
 | spares | 2% of cell area, each kind within 150 um | 2.24%, worst 123.0 um routed | 2.23%, worst 123.1 um | routed check on pwr-6 |
 | hand-off views | LEF, Liberty for 3 corners, GDS, netlist, SPEF, SDC | manifest PASS, 179 pins, LEF = outline, clock-to-output 1.494 < 2.185 < 3.435 ns | manifest PASS (hoff-e8, hoff-2e) | hoff-4e, `runs/handoff_manifest_e8.txt` |
 
 **Closed:** the power target (196.2 mW, 4.5 mW under it), with every limit
-of the level's locked file held, the release bars (prel-2),
-the record (prec-2), the floorplan check (86 of 86, every engine beside its
+of the level's locked file held, the whole sign-off from a fresh clone
+(clean-7c), the release bars (prel-2), the record (prec-2), the floorplan check (86 of 86, every engine beside its
 own stack), the hand-off views and their manifest (hoff-4e), and the
 locked outline goal, met by both releases. The patch's review findings are
 all answered (P1 to P6 in `doc/design_review.rst`). CI, which runs the
