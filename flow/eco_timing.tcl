@@ -13,10 +13,15 @@ set_dont_use $route_dont_use
 set reset_bypass_port scan_mode
 set reset_ports {rst_n apb_presetn}
 
+# the port goes back to the value that the function-mode constraints give it
 proc with_reset_bypass {script} {
+  set ports [case_ports]
+  if {![dict exists $ports $::reset_bypass_port]} {
+    error "the constraints hold $::reset_bypass_port under no case analysis"
+  }
   set_case_analysis 1 [get_ports $::reset_bypass_port]
   set code [catch {uplevel 1 $script} result]
-  set_case_analysis 0 [get_ports $::reset_bypass_port]
+  set_case_analysis [dict get $ports $::reset_bypass_port] [get_ports $::reset_bypass_port]
   return -code $code $result
 }
 
