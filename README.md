@@ -43,9 +43,9 @@ routed check). The first attempt was killed by the out-of-memory killer
 beside the release bars, and the second stopped when the disk filled
 (`runs/release.rst`). Its hand-off views are byte for byte hoff-4e's. The
 release bars (prel-2, `signoff run --release` on the same layout built in
-the working tree) read `SIGNOFF PASS peridot_mlse_e8: 30 passed`. The base and the respin are release 1.1's: clean-7 rebuilt both
-GDS byte for byte (e2827965... and 3cbc3384...), and their sign-off was not
-run again.
+the working tree) read `SIGNOFF PASS peridot_mlse_e8: 30 passed`. The base
+and the respin are release 1.1's: clean-7 rebuilt both GDS byte for byte
+(e2827965... and 3cbc3384...), and their sign-off was not run again.
 
 The changes (the last one in the stage that every level runs; only the
 speed grade needed its repair):
