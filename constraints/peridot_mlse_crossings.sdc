@@ -21,8 +21,9 @@ set_false_path -hold -from [get_pins {u_apb_bridge.request_write_q*/CLK u_apb_br
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_apb_bridge.u_acknowledge_sync.stage1_q*/D u_apb_bridge.u_restart_sync.stage1_q*/D}]
 # both synchronizers absorb the metastable window, so neither level has a hold relation to apb_pclk
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb_bridge.u_acknowledge_sync.stage1_q*/D u_apb_bridge.u_restart_sync.stage1_q*/D}]
-# read data and the error flag are held before the acknowledge rises, and the bridge takes them only after the
-# acknowledge has passed its synchronizer, two apb_pclk cycles later at the earliest
+# read data and the error flag are loaded on the clk edge that raises the acknowledge and held until the next
+# access, and the bridge takes them only after the acknowledge has passed its synchronizer, two apb_pclk cycles
+# later at the earliest
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_apb_bridge.prdata_q*/D u_apb_bridge.pslverr_q*/D}]
 # held words are taken behind the synchronized acknowledge, so they have no hold relation to apb_pclk
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb_bridge.prdata_q*/D u_apb_bridge.pslverr_q*/D}]

@@ -13,7 +13,7 @@ port             dir   width    clock     function
 ================ ===== ======== ========= ==========================================================
 clk              in    1        --        core clock, 125 MHz
 rst_n            in    1        --        core reset, low active, asserted asynchronously
-apb_pclk         in    1        --        APB clock, 50 MHz, asynchronous to clk
+apb_pclk         in    1        --        APB clock, at most 50 MHz, asynchronous to clk
 apb_presetn      in    1        --        APB reset, low active, asserted asynchronously
 smp_valid        in    1        clk       sample valid
 smp_ready        out   1        clk       sample ready, driven by a flip-flop
@@ -61,8 +61,9 @@ the register held when the start-marked sample was accepted, and ignores it
 on later symbols. The respin honours it at every symbol of a burst.
 
 ``smp_ready`` is high when the block is out of reset, CONTROL.ENABLE is 1,
-every tag's queue has room for two more samples, and no sample was accepted
-in the previous cycle. So at most one sample is accepted every two cycles,
+every tag's queue has room for two more samples, not counting a sample
+accepted two cycles earlier, and no sample was accepted in the previous
+cycle. So at most one sample is accepted every two cycles,
 and a full queue of any tag holds back the samples of every tag.
 
 A sample on a tag with no open burst that carries no start marker, and a
@@ -110,7 +111,8 @@ Registers
 ---------
 
 The registers are 32 bits wide at word addresses; ``apb_paddr[1:0]`` is
-ignored. They live in the ``clk`` domain. An access to an address not listed
+ignored. They live in the ``clk`` domain. Bits outside the listed fields
+read 0 and ignore writes. An access to an address not listed
 completes with PSLVERR; a write there changes nothing and a read returns 0.
 
 ========= ============= ====== ============ ==============================================
@@ -119,7 +121,7 @@ address   name          access reset        fields
 0x000     ID            RO     0x504D0104   [31:16] 0x504D, [15:8] revision 1, [7:0] engines (0x04 as built, 0x08 at eight)
 0x004     CONTROL       RW     0x00000000   [0] ENABLE: accept samples
 0x008     LAMBDA        RW     0x00000006   [3:0] shift m, 3 to 10; other values are stored as written and act as the nearest bound
-0x00C     DELTA         RW     0x00100000   [22:0] delta, 18 fraction bits; [31:23] read 0
+0x00C     DELTA         RW     0x00100000   [22:0] delta, 18 fraction bits
 0x010     PREAMBLE0     RW     0x00000000   [9:0] preamble length of tag 0, in symbols
 0x014     PREAMBLE1     RW     0x00000000   tag 1
 0x018     PREAMBLE2     RW     0x00000000   tag 2
@@ -139,11 +141,11 @@ STATUS
 bits      name                access  meaning
 ========= =================== ======= ====================================================
 [0]       SEQUENCE_ERROR      W1C     a sample was dropped as a sequence error
-[1]       DATA_SATURATED      W1C     a clamp of ``e``, ``h'``, ``Q`` or ``P'`` changed a value in an update
+[1]       DATA_SATURATED      W1C     a clamp of either component of ``e``, ``h'``, ``Q`` or ``P'`` changed a value in an update, including the imaginary part of a diagonal word
 [2]       RECIP_SATURATED     W1C     respin only: the reciprocal saturated (``d <= 131072``) for a survivor of a busy slot
 [7:3]     --                  RO 0    reserved
 [11:8]    OPEN                RO      burst open at the input, one bit per tag
-[12]      BUSY                RO      a sample is queued or a symbol or beat is in flight
+[12]      BUSY                RO      a sample is queued or a symbol or beat is in flight; decisions held in the winner memory for a later release do not count
 [31:13]   --                  RO 0    reserved
 ========= =================== ======= ====================================================
 
@@ -165,8 +167,9 @@ Requests that meet
   to the tag's next burst. LAMBDA and DELTA are read at every slot commit, so the change
   applies to every slot committed after the write. Software should change
   them only while STATUS.BUSY is 0.
-* A write of CONTROL.ENABLE = 0 while samples arrive: ``smp_ready`` falls
-  within three cycles of the write taking effect; queued samples are still
+* A write of CONTROL.ENABLE = 0 while samples arrive: ``smp_ready`` is low
+  from the second cycle after the ``clk`` side performs the write, so before
+  the access completes; queued samples are still
   equalized and their decisions released.
 * A sample against a full queue: ``smp_ready`` is low and the sample waits.
 * A counter increment and a read in the same cycle: the read returns the
@@ -176,14 +179,16 @@ APB access
 ----------
 
 The APB slave follows AMBA APB with wait states. ``apb_prdata`` changes
-only in the cycle that completes an access and holds its value otherwise. An access is performed in
-the ``clk`` domain through a four-phase handshake: the bridge raises a
-request level, the ``clk`` side performs the access once and raises an
-acknowledge level with the read data held, the bridge completes the access
-and lowers the request, and the ``clk`` side lowers the acknowledge. The
-address, direction and write data are held in bridge registers that are
-loaded only when a request starts. An access therefore takes about eight
-``apb_pclk`` cycles.
+only in the cycle that completes an access, or at an APB reset, and holds
+its value otherwise. An access is performed in the ``clk`` domain through a
+four-phase handshake: the bridge raises a request level, the ``clk`` side
+performs the access once and raises an acknowledge level with the read data
+held, the bridge completes the access and lowers the request, and the
+``clk`` side lowers the acknowledge. The address, direction and write data
+are held in bridge registers that are loaded only when a request starts.
+The number of wait states is free. At the rated clocks, 125 MHz and 50 MHz,
+an isolated access takes seven ``apb_pclk`` cycles, the setup cycle
+included. ``apb_pclk`` may stop while no access is in progress.
 
 Resets
 ------
@@ -223,4 +228,5 @@ interrupted request keeps its own values. An access
 that the reset interrupts is performed once, with the address and data that
 it started with, or not at all. After the release the bridge waits eight
 ``apb_pclk`` cycles and until the acknowledge is low before it starts a
-request; an access in that time waits with ``apb_pready`` low.
+request; an access in that time waits with ``apb_pready`` low. The reset
+clears ``apb_prdata`` to 0.

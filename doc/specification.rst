@@ -156,8 +156,10 @@ P          ``(P_ik << 16) + 2^15 - k_i conj(pi_k)``               0     ``Q = sa
 ``lambda_18 = 2^18 - 2^(18-m)``. The P operation rounds to nearest: its
 single term is accumulated unshifted over the aligned and offset word, and
 the shift is applied once to the sum. The stored word is
-``P' = sat_24(Q + ((Q + 2^(m-1)) >>> m) + ((Q + 2^(2m-1)) >>> 2m))``, and
-on the diagonal (``i = k``) its imaginary part is written as zero.
+``P' = sat_24(Q + ((Q + 2^(m-1)) >>> m) + ((Q + 2^(2m-1)) >>> 2m))``.
+The constants ``2^15`` of the P operation and ``2^(m-1)`` and ``2^(2m-1)``
+of ``P'`` are each added to both components. On the diagonal (``i = k``)
+the imaginary part of ``P'`` is written as zero.
 
 Both choices keep the tracker stable. ``k pi^H`` is exactly Hermitian, so
 the only error that the upper-triangle storage can accumulate is the

@@ -57,7 +57,7 @@ reason = "direction, address and write data are loaded with the rising request a
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.response_read_data_q", "u_regs.response_error_q"]
-reason = "read data and error are held before the acknowledge rises, and the bridge takes them only behind its synchronized acknowledge or core-in-reset level"
+reason = "read data and error are loaded on the clk edge that raises the acknowledge and held until the next access, and the bridge takes them only behind its synchronized acknowledge or core-in-reset level"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
