@@ -252,6 +252,35 @@ undecided with twenty times the time-out, and control logic read 17 of 20
 (survivors 93, 95 and 100). The rows stay open, and their text now names
 these runs.
 
+Retry with forty and four hundred times the time-out (mut-18 to mut-20)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both rows were tried again at commit 6395f39 with sign-off 1.6d, the same
+version: ``signoff run --only lock,design,bench,coverage,mutants -j 2`` on
+scratch copies of the configurations (not committed) that add ``patience``,
+each on an empty output folder. The copies carry the name ``config``, so
+the pending list does not apply to them and the verdict reads FAIL where a
+run under the level's own name reads OPEN:
+
+.. code-block:: text
+
+   mut-18, base,   patience 40:  FAIL  mutants  1 of 2 items passed, 1251 s
+                                 fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   mut-19, respin, patience 40:  FAIL  mutants  1 of 2 items passed, 1415 s
+                                 fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   mut-20, base,   patience 400: FAIL  mutants  1 of 2 items passed, 1393 s
+                                 fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+All three drew the same five survivors (2, 14, 15, 21 and 24), and control
+logic read 17 of 20 (survivors 93, 95 and 100). The command lines that the
+check wrote for its equivalence proofs show why more patience does not
+help: each proof runs under a CPU limit of 20 s at patience 40 and again at
+patience 400, so it did not grow between the two. The proof logs of
+survivors 2, 15, 21 and 24 are empty (the proof ended at that limit), and
+survivor 14's proof reads SATISFIABLE on a combinational miter, which
+decides nothing about the output ports. The rows stay open, and their text
+now names these runs.
+
 Control survivors
 ~~~~~~~~~~~~~~~~~
 

@@ -136,6 +136,10 @@ clean-7b clean-7's e8, again         disk full, 26 ok  --     --     --     --  
 ci-22    fresh clone of 917a44f      CI, disk full     --     --     --     --       --  --
 ci-23    fresh clone of 917a44f      CI, 12 checks     --     --     --     --       --  --
 clean-7c clean-7's e8, third time    whole run, e8     +0.169 0      +0.079 --       0   2.898
+rb-e8c   empty build, 6395f39        GDS, = pwr-6      +0.148 0      +0.082 2        0   2.898
+mut-18   base mutants, patience 40   mutants           --     --     --     --       --  --
+mut-19   respin mutants, patience 40 mutants           --     --     --     --       --  --
+mut-20   base mutants, patience 400  mutants           --     --     --     --       --  --
 ======== =========================== ================= ====== ====== ====== ======== === =====
 
 The DRC column counts router markers in the route rows and the IHP deck's
