@@ -542,3 +542,24 @@ clone then wrote the hand-off views, and all 15 files are byte for byte
 hoff-4e's, whose manifest passes. Release 1.2 of the speed grade is
 therefore commit b63b477; the base and the respin stay release 1.1's, with
 their GDS rebuilt byte for byte at b63b477.
+
+Rebuild after the interface corrections (rb-base2, rb-resp2, rb-e8c)
+----------------------------------------------------------------------
+
+Commit 6395f39 changed a comment in the crossing constraints, which every
+layout stage reads, so the build redoes every stage. The three levels were
+rebuilt at that commit from an empty build folder (``make e8-route``,
+``make route`` and ``make respin-layout``, 8 threads each). All three GDS
+are byte for byte the releases' own:
+
+.. code-block:: text
+
+   rb-base2  build/flow/final.gds         e282796551d90162...  (release 1.1 base)
+   rb-resp2  build/respin/flow/final.gds  3cbc3384d00e61d1...  (release 1.1 respin)
+   rb-e8c    build/e8/flow/final.gds      3d284b98631ac207...  (release 1.2 speed grade)
+
+The flow's own timing is as before: setup +0.233 / +0.232 / +0.148 ns and
+hold +0.088 / +0.088 / +0.082 ns (base, respin, speed grade). The sign-off
+was not rerun on these builds. The hand-off views were not written again;
+their constraint files would now differ from the manifests' in that
+comment only.

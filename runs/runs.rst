@@ -137,6 +137,8 @@ ci-22    fresh clone of 917a44f      CI, disk full     --     --     --     --  
 ci-23    fresh clone of 917a44f      CI, 12 checks     --     --     --     --       --  --
 clean-7c clean-7's e8, third time    whole run, e8     +0.169 0      +0.079 --       0   2.898
 rb-e8c   empty build, 6395f39        GDS, = pwr-6      +0.148 0      +0.082 2        0   2.898
+rb-base2 empty build, 6395f39        GDS, = clean-4    +0.233 0      +0.088 0        0   2.173
+rb-resp2 respin of rb-base2          GDS, = eco-2      +0.232 0      +0.088 --       0   2.173
 mut-18   base mutants, patience 40   mutants           --     --     --     --       --  --
 mut-19   respin mutants, patience 40 mutants           --     --     --     --       --  --
 mut-20   base mutants, patience 400  mutants           --     --     --     --       --  --
@@ -151,4 +153,5 @@ its sign-off in ``closure.rst``, and the release candidate, release bars and
 hand-off views in ``release.rst``, and the eight-engine speed grade (runs
 synth-3 onwards marked e8 or naming it) in ``speed_grade.rst``, and its
 power recovery (runs pwr-1 to pchk-1, prec-1, psign-1, prel-1 and pwr-6a
-to prel-2) in ``power_e8.rst``, clean-7 in ``release.rst``.
+to prel-2) in ``power_e8.rst``, clean-7 and the rebuilds rb-base2, rb-resp2
+and rb-e8c in ``release.rst``.
