@@ -139,6 +139,7 @@ clean-7c clean-7's e8, third time    whole run, e8     +0.169 0      +0.079 --  
 rb-e8c   empty build, 6395f39        GDS, = pwr-6      +0.148 0      +0.082 2        0   2.898
 rb-base2 empty build, 6395f39        GDS, = clean-4    +0.233 0      +0.088 0        0   2.173
 rb-resp2 respin of rb-base2          GDS, = eco-2      +0.232 0      +0.088 --       0   2.173
+ci-24    fresh clone of 7db954f      CI, 12 checks     --     --     --     --       --  --
 mut-18   base mutants, patience 40   mutants           --     --     --     --       --  --
 mut-19   respin mutants, patience 40 mutants           --     --     --     --       --  --
 mut-20   base mutants, patience 400  mutants           --     --     --     --       --  --

@@ -272,8 +272,8 @@ own stack), the hand-off views and their manifest (hoff-4e), and the
 locked outline goal, met by both releases. The patch's review findings are
 all answered (P1 to P6 in `doc/design_review.rst`). CI, which runs the
 speed grade's bench and its differential simulation against the RTL before
-the patch, passes in a fresh clone with an empty `HOME` (ci-23 at 917a44f,
-12 of 12 checks in 16 minutes).
+the patch, passes in a fresh clone with an empty `HOME` (ci-24 at 7db954f,
+12 of 12 checks in 14 minutes).
 
 **Open:**
 
