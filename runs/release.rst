@@ -566,3 +566,27 @@ comment only.
 
 Run ci-24, at commit 7db954f, in a fresh clone with an empty ``HOME``
 beside the extra-rule DRC drc-x8: ``12 passed, 0 failed`` in 836 s.
+
+Extra DRC rules on release 1.2's GDS (drc-x8)
+---------------------------------------------
+
+``make e8-drc-extra`` at commit 6395f39 on rb-e8c's GDS (3d284b98...,
+release 1.2's) ran the drc check with the kit's extra rules (``signoff run
+--only drc -j 3`` with ``extra_rules = true`` and ``patience = 40``, on a
+scratch configuration of another name). Started at 11:47 beside the
+mutant retries, the rebuilds and ci-24, it took 2 hours 52 minutes (the
+slowest of the six parts of the extra deck 9,724 s) and found no marker in
+862 rules:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 9723.63 seconds
+   PASS  drc          3 of 3 items passed, 10321 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL peridot_mlse_e8_extra_drc (not signed off): 1 passed
+
+Every one of the six parts of the deck reads 0 errors. The memories are
+black boxes, as in drc-x5, and density was not checked (``[decks]
+density`` is not set), as in every sign-off run.

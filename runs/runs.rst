@@ -140,6 +140,7 @@ rb-e8c   empty build, 6395f39        GDS, = pwr-6      +0.148 0      +0.082 2   
 rb-base2 empty build, 6395f39        GDS, = clean-4    +0.233 0      +0.088 0        0   2.173
 rb-resp2 respin of rb-base2          GDS, = eco-2      +0.232 0      +0.088 --       0   2.173
 ci-24    fresh clone of 7db954f      CI, 12 checks     --     --     --     --       --  --
+drc-x8   rb-e8c's GDS, extra rules   drc, pass, 2 h 52 --     --     --     --       0   --
 mut-18   base mutants, patience 40   mutants           --     --     --     --       --  --
 mut-19   respin mutants, patience 40 mutants           --     --     --     --       --  --
 mut-20   base mutants, patience 400  mutants           --     --     --     --       --  --
@@ -154,5 +155,5 @@ its sign-off in ``closure.rst``, and the release candidate, release bars and
 hand-off views in ``release.rst``, and the eight-engine speed grade (runs
 synth-3 onwards marked e8 or naming it) in ``speed_grade.rst``, and its
 power recovery (runs pwr-1 to pchk-1, prec-1, psign-1, prel-1 and pwr-6a
-to prel-2) in ``power_e8.rst``, clean-7 and the rebuilds rb-base2, rb-resp2
-and rb-e8c in ``release.rst``.
+to prel-2) in ``power_e8.rst``, clean-7, the rebuilds rb-base2, rb-resp2
+and rb-e8c, ci-24 and drc-x8 in ``release.rst``.

@@ -46,6 +46,10 @@ release bars (prel-2, `signoff run --release` on the same layout built in
 the working tree) read `SIGNOFF PASS peridot_mlse_e8: 30 passed`. The base
 and the respin are release 1.1's: clean-7 rebuilt both GDS byte for byte
 (e2827965... and 3cbc3384...), and their sign-off was not run again.
+The kit's extra DRC rules, which the sign-off leaves out at this size,
+pass on release 1.2's GDS with no marker in 862 rules (drc-x8). At commit
+6395f39, whose constraint change is a comment, all three GDS were rebuilt
+byte for byte from an empty build folder (rb-base2, rb-resp2, rb-e8c).
 
 The changes (the last one in the stage that every level runs; only the
 speed grade needed its repair):
@@ -257,7 +261,7 @@ are `runs/power_e8.rst`, `runs/speed_grade.rst` and `runs/release.rst`.
 | static IR drop | 3% per rail | 0.072% (0.861 mV) | 0.072% (0.862 mV) | prel-2 `ir` |
 | clock gates | -- | 237, 19,568 registers behind them | 184, 18,688 | `make e8-power-breakdown` on pchk-5 |
 | DRC (IHP deck without the extra rules), LVS, routing, antennas | clean | pass, 0 markers | pass | prel-2 |
-| DRC with the kit's extra rules | no marker | not run to the end on release 1.2's GDS (drc-x7 stopped, see Open) | pass, 862 rules (drc-x5) | -- |
+| DRC with the kit's extra rules | no marker | pass, 862 rules, 0 markers | pass, 862 rules (drc-x5) | drc-x8 (`make e8-drc-extra` at 6395f39, GDS byte for byte release 1.2's) |
 | gate-level simulation, equivalence, crossings | pass | 24 of 24, pass (6 of 6), 8 of 8 | 24 of 24, pass, 8 of 8 | prel-2 |
 | coverage | 90% | 99.5% lines, 97.5% branches | 99.5% lines, 97.5% branches | prel-2 `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%); 26 of 30 (86.7%) on the design's own bench; control 18 of 20 | 27 of 30 (25 on the own bench), control 18 of 20 | clean-7c, prel-2 `mutants` |
@@ -290,10 +294,6 @@ the patch, passes in a fresh clone with an empty `HOME` (ci-24 at 7db954f,
   differential simulation on the patched RTL (surv-4e, 16 runs each) finds
   no output port that differs, which is a simulation and not a proof. Both
   scores pass their bars.
-- **DRC with the kit's extra rules** has not run to the end on release
-  1.2's GDS: run drc-x7 (`make e8-drc-extra`) was stopped after about 30
-  minutes to leave memory for the sign-off runs, after one of them had been
-  killed by the out-of-memory killer. Release 1.1's GDS passed (drc-x5).
 - **RTL check compare points on random cycles:** 1,469 of 73,094 in
   release 1.2's netlist (1,451 in release 1.1, 933 there with ten times
   the time-out, run rtlp-2).
