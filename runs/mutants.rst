@@ -276,7 +276,8 @@ logic read 17 of 20 (survivors 93, 95 and 100). The command lines that the
 check wrote for its equivalence proofs show why more patience does not
 help: each proof runs under a CPU limit of 20 s at patience 40 and again at
 patience 400, so it did not grow between the two. The proof logs of
-survivors 2, 15, 21 and 24 are empty (the proof ended at that limit), and
+survivors 2, 15, 21 and 24 are empty, with no answer written before that
+limit, and
 survivor 14's proof reads SATISFIABLE on a combinational miter, which
 decides nothing about the output ports. The rows stay open, and their text
 now names these runs.

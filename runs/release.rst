@@ -564,6 +564,9 @@ was not rerun on these builds. The hand-off views were not written again;
 their constraint files would now differ from the manifests' in that
 comment only.
 
+CI at 7db954f (ci-24)
+---------------------
+
 Run ci-24, at commit 7db954f, in a fresh clone with an empty ``HOME``
 beside the extra-rule DRC drc-x8: ``12 passed, 0 failed`` in 836 s.
 

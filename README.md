@@ -192,8 +192,8 @@ rrel-2 (respin, 30 passed), `runs/release.rst`.
   output, as argued in `runs/mutants.rst`, but the sign-off's equivalence
   proofs and its analysis of idle memory pins do not decide them on this
   design, also with five to four hundred times the time-out (base mut-12p,
-  mut-14, mut-16, mut-18 and mut-20, respin mut-15, mut-17 and mut-19, the
-  last three at 6395f39): the check's proofs ran under the same CPU
+  mut-14, mut-16, mut-18 and mut-20, respin mut-15, mut-17 and mut-19;
+  mut-18 to mut-20 at 6395f39): the check's proofs ran under the same CPU
   limit of 20 s at patience 40 and at 400. Retries with the same sign-off
   version (mut-13, clean-4) drew and left the same five. No test
   can catch a mutant that changes no output, and neither the design nor
